@@ -1,0 +1,356 @@
+Nith-SIC specification
+======================
+
+Nith-SIC is the uplink MMSE-SIC combiner of the massive-MIMO baseband SoC. The
+SoC serves four 100 MHz NR carriers on 64 antennas and holds eight instances of
+this block, two per carrier, each taking alternate PRBs. One instance detects up
+to eight layers per resource element (RE) by MMSE successive interference
+cancellation (SIC). It takes one PRB at a time from a 256-bit AXI4-Stream,
+factors the PRB's regularized Gram matrix once, runs the cancellation loop over
+the PRB's 144 REs in four detection lanes, and sends the equalized symbols with
+per-layer SINR on a second 256-bit stream.
+
+The block is one flat level, ``nith_sic``, built on ASAP7 at 983.04 MHz (eight
+times the 122.88 Msps sample rate) with about 50,000 cells and eight SRAMs.
+
+The chapters that follow this one are:
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   arithmetic
+   design_review
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 78
+
+   * - Step
+     - Unit
+     - Function
+   * - 1
+     - Input stage
+     - Checks the PRB framing (150 beats), writes the 36 Gram words into the
+       Gram RAM, and hands each vector beat to the detection side, which
+       splits it over the four working banks.
+   * - 2
+     - Factor engine
+     - Forms A = G + sigma^2 I, factors it as L D L^H in place, inverts the
+       factor into the scaled inverse Q = sigma^2 A^-1, picks the leaving
+       layer by post-detection SINR at each stage, writes the filter row,
+       bias correction and cancellation column of that stage into the
+       coefficient RAMs, and downdates Q by the leaving layer.
+   * - 3
+     - Lanes and decision unit
+     - For each group of 8 REs and each stage, every lane cancels the previous
+       stage's symbol from its two layers, filters them, and sends a partial
+       sum. The decision unit adds the four partials, applies the bias
+       correction, slices the symbol and broadcasts it to every lane.
+   * - 4
+     - Output stage
+     - Writes each stage's 8 equalized symbols into the output buffer at the
+       position of the leaving layer, which restores layer order, and streams
+       one header beat and then, per group, one beat per layer.
+   * - 5
+     - APB register file
+     - Enable, status, error and PRB counters, and the interrupt, on the
+       asynchronous APB clock.
+   * - side
+     - Beam pipe
+     - Carries the 512-bit beamspace bus from the west edge to the east edge
+       through exactly two register stages, with no other connection.
+
+The parameter ``LANES`` (default 4) sets the lane count. Lane l owns the layers
+j with j mod 4 = l, so each lane handles layers l and l+4 of every RE, one per
+cycle, and an RE-stage takes a slot of 2 cycles.
+
+Only ``LANES = 4`` meets the requirement. Three lanes would need 24 cycles per
+eight-layer RE, 3,456 cycles per PRB before the factor engine runs, against the
+3,601 cycles that a PRB may take. Five or six lanes still need 2-cycle slots,
+because a lane handles two layers, so they add area without throughput.
+
+Algorithm
+---------
+
+For the layers still present, the MMSE estimate of layer k is row k of
+A^-1 times the matched-filter vector y = H^H r, where A = G + sigma^2 I is
+the regularized Gram of those layers. With P = A^-1, its post-detection
+SINR is 1 / (sigma^2 P(k,k)) - 1, and its unbiased estimate is the MMSE
+estimate divided by 1 - sigma^2 P(k,k). At every stage the layer with the
+highest SINR, which is the one with the smallest P(k,k), is detected, sliced,
+and cancelled from the matched-filter vector (y loses G(:,k) times the
+symbol). Removing it from A changes P by the Schur complement of P(k,k), so
+the engine downdates P in place rather than factoring again.
+
+The engine keeps Q = sigma^2 P instead of P, because every entry of Q is
+bounded by 1 in magnitude, while P grows without bound as the noise
+variance falls. The factor L D L^H gives Q as W^H (sigma^2 D^-1) W with
+W = L^-1. Every bit of these steps is defined in the chapter Arithmetic.
+
+Symbols are sliced as odd integers. The engine writes each cancellation
+coefficient as the Gram entry times the leaving layer's constellation scale
+a (1/sqrt(2), 1/sqrt(10), 1/sqrt(42) or 1/sqrt(170)), and folds 1/a into that
+stage's bias word for the slicer. The equalized output symbol is scaled back
+by a to unit average energy.
+
+Factor engine
+-------------
+
+The engine holds the matrix in a work file of 36 complex entries of 24 bits
+per part (the lower triangle of an 8 x 8 Hermitian matrix), and all its
+steps run in place there. It has one complex multiply-accumulate datapath,
+a scaling path for the reciprocal, and a reciprocal unit. The Gram RAM keeps
+the received Gram of two PRBs, which the engine reads to load the work file
+and, at each stage, to read the leaving layer's Gram column for the
+cancellation coefficients.
+
+The work file is in flip-flops rather than in the Gram RAM. The factor, the
+inverse of L, the scaled inverse and the seven downdates of an eight-layer
+PRB take about 460 complex multiply-accumulates, each reading two matrix
+entries and writing one. A single-port RAM of one 32-bit word a cycle would
+need well over 1,200 cycles for the accesses alone.
+
+.. list-table:: Work of an eight-layer PRB
+   :header-rows: 1
+
+   * - Step
+     - Complex products
+     - Reciprocals
+   * - L D L^H factorization
+     - 112
+     - 8
+   * - Inverse of L
+     - 84
+     - 0
+   * - Scaled inverse Q
+     - 148
+     - 0
+   * - Eight stages (filter rows, bias, cancellation, downdates)
+     - 112 plus 64 Gram reads
+     - 16
+
+SIC schedule and loop
+---------------------
+
+A group is 8 consecutive REs of one PRB. For a PRB with n layers, a group
+runs n stages of 16 cycles (8 REs times a 2-cycle slot), so an eight-layer
+RE costs 16 cycles and the detection of an eight-layer PRB
+18 x 8 x 16 = 2,304 cycles. Within a slot, lane l reads layer l in the first
+cycle and layer l+4 in the second.
+
+The cancellation is fused with the next stage's filter. At stage s a lane
+reads its entry, subtracts the cancellation coefficient times the symbol
+decided at stage s-1, writes the result back two cycles after the read, and
+multiplies it by the stage-s filter coefficient. Stage 0 has no cancellation
+and the last stage needs no write-back. The same RE is read again 16 cycles
+later, which sets the loop budget below (cycles after the bank read of layer
+l of an RE).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 1
+     - Bank data registered in the lane
+   * - 2
+     - Cancel (coefficient times odd-integer symbol, 24-bit subtract),
+       write-back issued
+   * - 3 to 4
+     - Filter multiply, 16 x 24 complex, two register stages
+   * - 5 to 6
+     - Both layers summed in the lane, partial registered at the lane edge
+   * - 7 to 8
+     - Partial registered at the decision unit, four-way sum
+   * - 9 to 10
+     - Bias correction, 24 x 16 real times complex, and its shift
+   * - 11
+     - Slice, symbol registered
+   * - 12 to 13
+     - Symbol written into every lane's symbol buffer, at the RE's slot
+   * - 18 and 19
+     - The next stage's cancels of layers l and l+4 read the symbol from that
+       slot
+
+The symbol reaches every lane by cycle 13, inside the 14-cycle window, with
+one cycle spare against the window and five against its use. A new symbol
+arrives every 2 cycles, so a single broadcast register would be overwritten
+before use (design review R1). Each lane keeps an 8-entry symbol buffer
+indexed by the RE's slot in the group, written by the broadcast and read by
+the cancellation. A bank address is never read in the cycle in which it is
+written. Assertions in the RTL check that every cancellation uses the symbol
+of its own RE and previous stage, that the symbol is in place within the
+window, and the read and write rule.
+
+Coefficients are fetched once per stage round. Each coefficient RAM read
+returns two complex words, so 4 reads of each RAM give the 8 filter and 8
+cancellation coefficients of a round, and each lane keeps its own in
+double-buffered registers. The cancellation RAM is indexed by the round that
+uses it (design review R2).
+
+Absent layers and idle slots contribute exactly zero. Their operand registers
+are clock-gated to save power, so they hold stale values. The lane therefore
+forces an absent layer's product to zero after the multiplier's last
+register, and the decision unit forces an idle lane's partial to zero. Both
+gates sit outside the multiplier path (design review R6).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - RAM
+     - Kit macro
+     - Port
+     - Contents
+   * - Gram
+     - fakeram7_256x32
+     - 1RW
+     - Two PRB slots of 128 words. Word e of a slot is Gram entry e (0 to 35,
+       the order of the input stream). The rest of each slot is unused.
+   * - Filter coefficients
+     - fakeregfile_128x64
+     - 1R1W
+     - Four PRB slots of 32 words (8 stages of 4 words)
+   * - Cancellation coefficients
+     - fakeregfile_128x64
+     - 1R1W
+     - Four PRB slots of 32 words (8 rounds of 4 words), with the bias words
+   * - Working bank 0 to 3
+     - fakeregfile_64x64
+     - 1R1W
+     - Four group buffers of 8 REs and 2 layers, so 32 REs in flight
+   * - Output buffer
+     - fakeram7_64x256
+     - 1RW
+     - Eight group slots of 8 layers, each word the 8 REs of one layer
+
+A coefficient address is the PRB slot (2 bits), the stage (3 bits) and the word
+(2 bits). A working-bank address is the group buffer (2 bits), the RE's slot
+in the group (3 bits) and the half (layer l or l+4). A bank word holds a 24-bit
+real part in bits 23:0 and a 24-bit imaginary part in bits 47:24. An output
+buffer address is the group slot (3 bits) and the layer (3 bits).
+
+The stream is serialized per PRB, so at most two PRBs are live: one whose
+groups are detected and the next, whose header and factorization run while
+the last groups of the first are detected. The layer count, modulations,
+order and SINR of a PRB are therefore held in two register sets, which switch
+at the PRB boundary (design review R3). A set is released after its PRB's last
+output beat.
+
+Each RAM sits behind a wrapper with registered inputs and outputs, which
+forces its enables low while ``scan_en`` is high. A read requested in cycle c
+returns its data in cycle c+3. The kit ships no usable simulation model for
+these macros, so the project keeps its own behavioural models with the LEF's
+pin names. Their Liberty views are typical-only, so their timing figures are
+estimates and carry a 10% derate.
+
+The bank write port carries the write-backs of stages 1 to n-2 and the loading
+of later groups. Loading a group takes 16 writes per bank, and the stage-0 and
+last-stage rounds of every group leave 32 cycles free. The write-back always
+wins, so ``s_axis_tready`` drops instead. For n = 1 the single round gives
+exactly the 16 writes needed.
+
+Throughput
+----------
+
+A PRB's factorization cannot start until its Gram has arrived, and its Gram
+follows the previous PRB's vectors in the stream. With four group buffers the
+input can run at most three groups ahead of detection, which sets the overlap.
+
+.. list-table:: Cycles per eight-layer PRB, back to back
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Detection, 18 groups of 8 stages of 16 cycles
+     - 2,304
+   * - Factor engine, all stages written
+     - 1,200 (budget)
+   * - Header and Gram beats (1 + 5 x 8)
+     - 41
+   * - Overlap with the last three loaded groups
+     - -384
+   * - Total
+     - 3,161
+   * - Allowed at 39.3 M RE/s (144 REs per PRB)
+     - 3,601
+
+A 100 MHz carrier at 30 kHz subcarrier spacing has 273 PRBs of 12
+subcarriers, and a 0.5 ms slot holds 12 data symbols, which is 78.6 M RE/s. Each
+of the two instances of a carrier takes half, 39.3 M RE/s, so a PRB of 144 REs
+may take 3.664 us, or 3,601 cycles. The measured figure is the testbench's
+``FIGURE prb_cycles``, which the sign-off goal holds to 3,600.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``clk``
+     - 983.04 MHz (1017.25 ps), 100 MHz in ``shift``
+     - Everything but the APB register file
+   * - ``pclk``
+     - 100 MHz, asynchronous to ``clk``
+     - APB register file
+
+ASAP7's scan flip-flops have no asynchronous reset, so every reset is
+synchronous. ``rst_n`` and ``presetn`` reach only their three-stage
+synchronizers. What a reset of one domain does is given in the chapter
+Interface (section Resets).
+
+The only crossings are these:
+
+- ``CTRL.ENABLE`` crosses from ``pclk`` to ``clk`` through a two-flop
+  synchronizer and is sampled only at PRB boundaries.
+- ``STATUS.BUSY`` crosses from ``clk`` to ``pclk`` through a two-flop
+  synchronizer.
+- The PRB, framing-error and modulation-error counters cross from ``clk`` to
+  ``pclk`` by a four-phase request and acknowledge handshake that repeats
+  continuously. After its own reset the sending side waits for the
+  acknowledge to be low and for 4 ``pclk`` periods before its first request,
+  so a reset of either domain alone can neither capture mixed bits nor leave a
+  stale value for good (design review R8).
+
+The snapshot registers, the handshake and its synchronizers run on the
+ungated core clock, so the last count of a burst reaches the APB side after
+the root clock gate has closed.
+
+Power and test
+--------------
+
+Every register group with an enable sits behind a clock gate (ASAP7's ICG,
+test enable on ``scan_en``). A root gate over the whole core tree, the beam
+stages excepted, closes when no PRB is in flight and the input is idle, and
+opens when ``s_axis_tvalid`` rises. Every gate is open while its domain's
+synchronized reset is asserted, because a synchronous reset needs clock edges
+(design review R5). Enables from the scheduler that fan out across the lanes
+are computed one cycle early and registered beside each lane's gates.
+
+Full scan has eight chains. Chains 0 to 6 hold the ``clk`` flip-flops in equal
+lengths and chain 7 holds the ``pclk`` flip-flops, so no chain changes clock.
+``scan_in`` enters on the north edge and ``scan_out`` leaves on the south edge.
+In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+
+Timing plan
+-----------
+
+Every RAM input and output is registered. The filter multiplier has two
+register stages and the bias multiplier two. Flip-flops and clock buffers are
+LVT. Other cells are RVT, LVT or SLVT as slack allows, with SLVT held near 10%
+of cells, well inside the 35% limit, because its leakage at SS 100 C is about
+six times that of LVT. After placement the setup slack at SS 0.63 V 100 C must
+be no worse than 5% of the period (-51 ps) with scan flip-flops, clock gates,
+5% OCV and 30 ps of setup uncertainty.
+
+The block is one flat level, so flat timing is the sign-off timing itself.

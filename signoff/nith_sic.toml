@@ -1,0 +1,45 @@
+include = "signoff/nith_sic.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/nith_sic.v"
+odb = "build/flow/final/nith_sic.odb"
+gds = "build/flow/final/nith_sic.gds"
+
+# macros: the kit's LEF and Liberty, our own behavioural models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, so scan_in and scan_out drive nothing in the RTL"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain by three flops"
