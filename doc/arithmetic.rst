@@ -101,11 +101,18 @@ below the layer count n take part. The steps below run in this order.
 Load
 ~~~~
 
+The noise variance arrives as a mantissa and an exponent, sigma^2 =
+``noise_var`` * 2^-(16 + ``noise_exp``). The engine works with the scaled noise
+s = ``noise_var`` * 2^-20, so that it keeps all 16 bits of the mantissa
+whatever the signal-to-noise ratio. The source should normalize the mantissa
+(bit 15 set) wherever the exponent allows.
+
 .. code-block:: text
 
-   s = noise_var << 4                                  # sigma^2 in Q4.20
+   E = noise_exp
+   s = noise_var                                       # Q4.20, value sigma^2 2^(E-4)
    for i >= j:  F[i][j] = conj(G(j,i)) << 5            # Q1.15 to Q4.20
-   for every j: F[j][j] = (Re G(j,j) << 5) + s, imaginary part 0
+   for every j: F[j][j] = (Re G(j,j) << 5) + rnd(noise_var, E - 4), imaginary part 0
 
 LDL^H factorization, in place
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,7 +125,7 @@ lower triangular, L(i,k) stored in F[i][k] and D(k) in F[k][k].
    for k = 0 .. n-1:
        d = F[k][k]
        (m, p) = reciprocal(max(d, 1))
-       e[k] = scale(s, m, p)                           # sigma^2 / d(k)
+       e[k] = scale(s, m, p)                           # s / d(k)
        for i = k+1 .. n-1:  t[i] = F[i][k]
        for i = k+1 .. n-1:  F[i][k] = scale(t[i], m, p)
        for j = k+1 .. n-1:
@@ -145,8 +152,13 @@ written first.
 Scaled inverse, in place
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine forms Q = sigma^2 A^-1 = W^H E W with E = diag(e), which is
-bounded by 1 in magnitude.
+The engine forms Q = 2^(E-4) sigma^2 A^-1 = W^H diag(e) W, the scaled
+inverse. With a normalized mantissa, the entries of Q stay below
+1 / (16 lambda) in magnitude, where lambda is the smallest eigenvalue of A,
+so Q4.20 holds them unless ``noise_exp`` exceeds 7 and the smallest
+eigenvalue of A falls below about 2^-8 of the Gram's full scale. Such a
+Gram (layers correlated at about 0.98) saturates Q and the equalized
+symbols of its PRB are lost.
 
 .. code-block:: text
 
@@ -174,17 +186,17 @@ n-1, and k(s) is the layer that leaves at stage s.
    q = F[k][k]
    (mq, pq) = reciprocal(max(q, 1))                    # 1 / q
 
-   # SINR = 1/q - 1, unsigned Q10.6
-   sinr[k] = satu(rnd(mq, pq - 10) - 64, 16)
+   # SINR = 2^(E-4) / q - 1, unsigned Q10.6
+   sinr[k] = satu(rnd(mq, pq - 6 - E) - 64, 16)
 
    # filter row, normalized by 2^t
    f[j] = Q(k, j) for j in R, else 0
    M = largest |Re f[j]| or |Im f[j]| over j in R
-   t = 0 if M = 0, else the largest t in 0 .. 31 with M * 2^t < 2^20
+   t = 0 if M = 0, else the largest t in -4 .. 31 with M * 2^t < 2^20
    w[j] = sat(rnd(f[j], 5 - t), 16)                    # Q1.15
 
-   # bias word: 2^-t / (sigma^2 (1 - q) a(k)), as mantissa and right shift
-   y = s * (2^20 - q)
+   # bias word: 2^-t / (s (1 - sigma^2 P(k,k)) a(k)), as mantissa and right shift
+   y = s * (2^20 - rnd(q, E - 4))
    (mb, pb) = reciprocal(max(y, 1))
    b = mb * ainv(k)                                    # ainv in Q4.12
    h = lead(b)
@@ -216,7 +228,8 @@ The filter RAM row of stage s holds w[j] for j = 0 to 7. The cancellation RAM
 row of stage s holds the cancellation column of the layer that left at stage
 s-1, c[j] from stage s-1. Its position k(s-1), which is never used for
 cancellation, holds the bias word of stage s. Row 0 holds zeros and the bias
-word of stage 0 at position 0. A bias word is ``bm`` in bits 15:0 and ``bsh``
+word of stage 0 at position 0. Rows of stages n to 7 are not written, and
+detection never reads them. A bias word is ``bm`` in bits 15:0 and ``bsh``
 in bits 21:16, with bits 31:22 at 0. A row is four 64-bit words, and word w
 holds position 2w in bits 31:0 and position 2w+1 in bits 63:32.
 
@@ -232,7 +245,7 @@ At stage s, for each present layer j:
 .. code-block:: text
 
    # cancel the symbol decided at stage s-1 (not at stage 0)
-   x[j] = sat(x[j] - (c[j] * sym) << 6, 24)            # exact, c from the row
+   x[j] = sat(x[j] - ((c[j] * sym) << 6), 24)          # exact, c from the row
                                                        # of stage s
    # filter
    r[j] = sat(rnd(w[j] * x[j], 16), 24)                # Q1.15 x Q3.21 to Q4.20

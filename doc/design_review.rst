@@ -156,3 +156,16 @@ second reading of the plan.
        header carries the modulation-code error, which is known from the
        input header.
      - ``framing`` with every error case followed by a clean PRB.
+   * - R15
+     - The scaled inverse Q overflows its Q4.20 format when the regularized
+       Gram is badly conditioned at high SNR. Its entries are bounded by
+       2^(E-4) and by s / lambda_min(A), so they saturate only when both
+       ``noise_exp`` exceeds 7 and the smallest eigenvalue of A is below
+       about 2^-8 of the Gram's full scale. With layers correlated at 0.98 the
+       equalized EVM is then lost entirely.
+     - low
+     - None. With 64 receive antennas the Gram of 8 layers is well
+       conditioned, and a correlation of 0.98 is far outside the operating
+       range. The limit is stated in the chapter Arithmetic.
+     - A model probe on correlated channels, which is not a committed test.
+       Listed as a known weakness.

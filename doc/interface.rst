@@ -168,7 +168,8 @@ bits including the sign and f fraction bits (Q1.15 spans -1 to 1 - 2^-15).
    * - Gram entries, matched-filter vectors
      - Q1.15 complex
    * - Noise variance
-     - unsigned Q0.16
+     - ``noise_var`` * 2^-(16 + ``noise_exp``), 16-bit unsigned mantissa and
+       5-bit exponent
    * - Equalized output symbols
      - Q2.14 complex, unit average energy
    * - Per-layer SINR
@@ -195,11 +196,13 @@ Header beat (beat 0)
    * - Bits
      - Field
    * - 15:0
-     - ``noise_var``, noise variance sigma^2, unsigned Q0.16
+     - ``noise_var``, noise variance mantissa, unsigned
    * - 23:16
      - ``exponent``, shared exponent, passed to the output header
    * - 26:24
      - ``layers_m1``, layer count minus one
+   * - 31:27
+     - ``noise_exp``, noise variance exponent
    * - 55:32
      - ``mod``, 3 bits per layer, layer j in bits 34+3j:32+3j
    * - 79:64

@@ -40,7 +40,7 @@ Data flow
    * - 2
      - Factor engine
      - Forms A = G + sigma^2 I, factors it as L D L^H in place, inverts the
-       factor into the scaled inverse Q = sigma^2 A^-1, picks the leaving
+       factor into a scaled inverse of A, picks the leaving
        layer by post-detection SINR at each stage, writes the filter row,
        bias correction and cancellation column of that stage into the
        coefficient RAMs, and downdates Q by the leaving layer.
@@ -86,10 +86,12 @@ and cancelled from the matched-filter vector (y loses G(:,k) times the
 symbol). Removing it from A changes P by the Schur complement of P(k,k), so
 the engine downdates P in place rather than factoring again.
 
-The engine keeps Q = sigma^2 P instead of P, because every entry of Q is
-bounded by 1 in magnitude, while P grows without bound as the noise
-variance falls. The factor L D L^H gives Q as W^H (sigma^2 D^-1) W with
-W = L^-1. Every bit of these steps is defined in the chapter Arithmetic.
+The engine keeps the scaled inverse Q = s P instead of P, where s is the
+noise variance with its exponent removed (the 16-bit mantissa in Q4.20). The
+entries of Q stay of the order of 1 whatever the noise variance, while those
+of P grow without bound as it falls. The factor L D L^H gives Q as
+W^H (s D^-1) W with W = L^-1. Every bit of these steps is defined in the
+chapter Arithmetic.
 
 Symbols are sliced as odd integers. The engine writes each cancellation
 coefficient as the Gram entry times the leaving layer's constellation scale
