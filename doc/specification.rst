@@ -135,6 +135,54 @@ need well over 1,200 cycles for the accesses alone.
      - 112 plus 64 Gram reads
      - 16
 
+Accuracy
+--------
+
+The bit-exact model was run against a double-precision MMSE-SIC with the
+same leaving order on the same integer inputs, 24 PRBs of 144 REs per row,
+on flat i.i.d. Rayleigh channels with 64 receive antennas, every layer of a
+PRB with one modulation (``python3 model/accuracy.py --prbs 24 --seed 2024
+--snr 20 25 30 35 40 45 50``). The SNR is the matched-filter SNR of one layer.
+The table gives eight-layer PRBs. The last column is the difference between
+the two equalized outputs, relative to unit symbol energy.
+
+.. list-table:: Fixed point against double precision, eight layers
+   :header-rows: 1
+
+   * - Modulation
+     - SNR (dB)
+     - EVM fixed (dB)
+     - EVM double (dB)
+     - Fixed vs double (dB)
+   * - QPSK
+     - 20 / 35 / 50
+     - -19.6 / -34.7 / -49.7
+     - -19.6 / -34.7 / -49.7
+     - -78.7 / -78.6 / -78.5
+   * - 16-QAM
+     - 20 / 35 / 50
+     - -19.6 / -34.8 / -49.7
+     - -19.6 / -34.8 / -49.7
+     - -73.3 / -73.6 / -73.1
+   * - 64-QAM
+     - 20 / 35 / 50
+     - -19.5 / -34.8 / -49.6
+     - -19.5 / -34.8 / -49.7
+     - -55.1 / -66.6 / -66.5
+   * - 256-QAM
+     - 20 / 35 / 50
+     - -19.4 / -34.6 / -49.2
+     - -19.4 / -34.7 / -49.7
+     - -50.9 / -60.0 / -58.9
+
+Symbol error rates of the two models are equal to three digits in every row,
+and the leaving order agrees in every PRB. The SINR error is below 0.001 dB
+where the Q10.6 SINR is not saturated. The SINR saturates at 30.1 dB, which
+most layers reach from 30 dB of SNR on. The 256-QAM difference settles near
+-59 dB because each 16-bit cancellation coefficient of 256-QAM is 13 times
+smaller than its Gram entry, and its rounding error builds up over seven
+stages. That is still 29 dB below the EVM that 256-QAM needs.
+
 SIC schedule and loop
 ---------------------
 
