@@ -965,7 +965,12 @@ module nith_factor_seq (
     if (rst || start) begin
       order <= 24'd0;
     end else begin
-      order[3*now.stage +: 3] <= leaving_layer;
+      // Write fixed fields, because a variable part-select that Yosys writes with a negative start is misread by Verilator
+      for (int field = 0; field < 8; field++) begin
+        if (now.stage == 3'(field)) begin
+          order[3*field +: 3] <= leaving_layer;
+        end
+      end
     end
   end
 
