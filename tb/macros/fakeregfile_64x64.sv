@@ -21,17 +21,14 @@ module fakeregfile_64x64 (
     end
   end
 
-  // Read one word
+  // Read one word, unknown when the same address is written at that edge, as the macro does not define it
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
-    end
-  end
-
-  // Flag a read of the address being written, which the macro does not define
-  always @(posedge rclk) begin
-    if (ren_in && wen_in) begin
-      assert (raddr_in != waddr_in) else $error("fakeregfile_64x64: read and write of address %0d at one edge", raddr_in);
+      if (wen_in && raddr_in == waddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end
   end
 
