@@ -300,6 +300,12 @@ previous PRB, when no working-bank buffer is free, and in every cycle in
 which the bank write port is busy with a write-back. Sustained throughput is
 given in the specification (section Throughput).
 
+When no PRB is in flight and ``s_axis_tvalid`` has been low for 16 cycles,
+the block stops its core clock to save power, and ``s_axis_tready`` is low
+while it sleeps. A beat offered then wakes the block, and ``s_axis_tready``
+rises within 4 cycles of ``s_axis_tvalid``. With ``CTRL.ENABLE`` at 0 an
+offered header does not wake the block.
+
 Registers
 ---------
 
@@ -362,8 +368,14 @@ an error.
      - 0x4E534943
      - Block identifier
 
-``irq`` is the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE``, bit by bit, from a
-flop.
+``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its
+bit of ``IRQ_ENABLE``. It comes from a flop, one ``pclk`` cycle after the
+status changes.
+
+A framing error is counted when the PRB's last input beat is taken, and a
+modulation-code error when its header is taken. ``PRB_COUNT`` counts at the
+handshake of the PRB's last output beat. Because the status bits follow the
+copies, a reset of either domain alone, which moves a copy, can set them.
 
 The counters are kept in the ``clk`` domain and copied to ``pclk`` by a
 request and acknowledge handshake that repeats continuously on the ungated
