@@ -15,6 +15,11 @@ module nith_sic_tb;
   localparam int MISMATCH_LIMIT = 4;
   localparam int HISTORY = 1024;
 
+  // Sleep entry and wake-up. Give tready the same 4 cycles to fall after the 16 quiet ones as it has to rise on a wake.
+  localparam int SLEEP_QUIET = 16;
+  localparam int SLEEP_LATENCY = 4;
+  localparam int WAKE_CYCLES = 4;
+
   // Counter copies may lag by about 10 pclk periods. Allow 12, because that bound is only approximate.
   localparam int COPY_AGE_PCLK = 12;
 
@@ -163,16 +168,24 @@ module nith_sic_tb;
   int done_cycle [$];
   int last_progress = 0;
 
+  // Sleep monitor
+  int quiet_cycles = 0;
+  int wake_cycles = -1;
+  int sleep_periods = 0;
+  int sleep_low_cycles = 0;
+  int wakes = 0;
+  int slowest_wake = 0;
+  int longest_awake = 0;
+  int disabled_headers = 0;
+
   // Beam pipe
   logic [511:0] beam_history [2];
   int beam_cycles = 0;
 
   // Counter history
-  int count_low [3];
-  int count_high [3];
+  int count [3];
   realtime history_time [3][HISTORY];
-  int history_low [3][HISTORY];
-  int history_high [3][HISTORY];
+  int history_value [3][HISTORY];
   int history_size [3] = '{0, 0, 0};
   string counter_name [3] = '{"PRB_COUNT", "FRAME_ERR_COUNT", "MOD_ERR_COUNT"};
   logic [11:0] counter_address [3] = '{ADDR_PRB_COUNT, ADDR_FRAME_ERR_COUNT, ADDR_MOD_ERR_COUNT};
@@ -187,7 +200,11 @@ module nith_sic_tb;
   int irq_rise_pclk [$];
   bit clear_writes = 1'b0;
   int clear_write_pclk [$];
-  bit check_irq_status = 1'b1;
+  logic [1:0] irq_enable_model = '0;
+  bit irq_at_access = 1'b0;
+  bit irq_after_access = 1'b0;
+  int irq_status_reads = 0;
+  int irq_edges = 0;
   bit whole_case = 1'b0;
 
   // Check tallies
@@ -369,15 +386,13 @@ module nith_sic_tb;
       return;
     end
     history_time[id][history_size[id]] = $realtime;
-    history_low[id][history_size[id]] = count_low[id];
-    history_high[id][history_size[id]] = count_high[id];
+    history_value[id][history_size[id]] = count[id];
     history_size[id]++;
   endfunction
 
   function automatic void clear_counts();
     for (int id = 0; id < 3; id++) begin
-      count_low[id] = 0;
-      count_high[id] = 0;
+      count[id] = 0;
       note_count(id);
     end
   endfunction
@@ -394,7 +409,7 @@ module nith_sic_tb;
       return 1'b1;
     end
     for (int i = history_size[id] - 1; i >= 0; i--) begin
-      if (history_time[id][i] <= sampled && value >= history_low[id][i] && value <= history_high[id][i]) begin
+      if (history_time[id][i] <= sampled && value == history_value[id][i]) begin
         return 1'b1;
       end
       if (history_time[id][i] <= window_start) begin
@@ -414,17 +429,17 @@ module nith_sic_tb;
     end
     if (input_beat == 0) begin
       headers_taken++;
-      if (prb_frame_error[current_prb]) begin
-        count_high[COUNT_FRAME]++;
-        note_count(COUNT_FRAME);
-      end
       if (prb_mod_error[current_prb]) begin
-        count_high[COUNT_MOD]++;
+        count[COUNT_MOD]++;
         note_count(COUNT_MOD);
       end
     end
     input_beat++;
     if (input_beat == prb_input_length[current_prb]) begin
+      if (prb_frame_error[current_prb]) begin
+        count[COUNT_FRAME]++;
+        note_count(COUNT_FRAME);
+      end
       current_prb = -1;
       input_beat = 0;
     end
@@ -491,17 +506,8 @@ module nith_sic_tb;
       output_beat = 0;
       prbs_done++;
       done_cycle.push_back(cycle);
-      count_low[COUNT_PRB]++;
-      count_high[COUNT_PRB]++;
+      count[COUNT_PRB]++;
       note_count(COUNT_PRB);
-      if (prb_frame_error[prb]) begin
-        count_low[COUNT_FRAME]++;
-        note_count(COUNT_FRAME);
-      end
-      if (prb_mod_error[prb]) begin
-        count_low[COUNT_MOD]++;
-        note_count(COUNT_MOD);
-      end
       $display("%0.1f ns  cycle %0d  PRB %0d sent (case PRB %0d, %0d layers, %0d beats)",
                $realtime, cycle, prbs_done, prb, prb_layers[prb], prb_output_length[prb]);
     end
@@ -568,6 +574,66 @@ module nith_sic_tb;
       beam_checks++;
       if ($isunknown(beam_out) || beam_out != beam_history[1]) begin
         fail("beam_out is not beam_in of two cycles before");
+        return;
+      end
+    end
+  endfunction
+
+  // Count quiet cycles and judge s_axis_tready while the block sleeps and wakes
+  function automatic void check_sleep(input bit valid_at_edge);
+    bit in_flight;
+    int quiet_before;
+    if (core_sync != 3'b000 || !core_checks) begin
+      quiet_cycles = 0;
+      wake_cycles = -1;
+      return;
+    end
+
+    // A PRB is in flight from its header handshake to its last output beat. The output queue also holds a PRB whose
+    // header is still on offer, which does not count.
+    in_flight = output_queue.size() > ((current_prb >= 0 && input_beat == 0) ? 1 : 0);
+    quiet_before = quiet_cycles;
+    quiet_cycles = (in_flight || valid_at_edge) ? 0 : quiet_cycles + 1;
+
+    // Sleep after the quiet cycles
+    if (s_axis_tready && quiet_cycles > longest_awake) begin
+      longest_awake = quiet_cycles;
+    end
+    if (quiet_cycles == SLEEP_QUIET + SLEEP_LATENCY) begin
+      sleep_periods++;
+      $display("%0.1f ns  cycle %0d  block asleep, s_axis_tready low after %0d quiet cycles", $realtime, cycle, quiet_cycles);
+    end
+    if (quiet_cycles >= SLEEP_QUIET + SLEEP_LATENCY) begin
+      sleep_low_cycles++;
+      if (s_axis_tready) begin
+        fail($sformatf("s_axis_tready high after %0d cycles with no PRB in flight and s_axis_tvalid low, the block should sleep",
+                       quiet_cycles));
+        return;
+      end
+    end
+
+    // Wake on an offered beat
+    if (valid_at_edge && quiet_before >= SLEEP_QUIET && enable_expected && wake_cycles < 0) begin
+      wakes++;
+      wake_cycles = ready_seen ? -1 : 1;
+    end else if (wake_cycles > 0) begin
+      wake_cycles++;
+    end
+    if (wake_cycles > 0 && s_axis_tready) begin
+      $display("%0.1f ns  cycle %0d  block awake, s_axis_tready high %0d cycles after s_axis_tvalid", $realtime, cycle, wake_cycles);
+      slowest_wake = (wake_cycles > slowest_wake) ? wake_cycles : slowest_wake;
+      wake_cycles = -1;
+    end
+    if (wake_cycles >= WAKE_CYCLES) begin
+      fail($sformatf("s_axis_tready still low %0d cycles after s_axis_tvalid offered a beat to the sleeping block", wake_cycles));
+      return;
+    end
+
+    // Keep an offered header waiting while CTRL.ENABLE is 0
+    if (!enable_expected && s_axis_tvalid && current_prb >= 0 && input_beat == 0) begin
+      disabled_headers++;
+      if (s_axis_tready) begin
+        fail("s_axis_tready high for an offered header while CTRL.ENABLE is 0");
         return;
       end
     end
@@ -663,11 +729,13 @@ module nith_sic_tb;
   initial begin : core_cycle
     bit input_taken;
     bit output_taken;
+    bit valid_at_edge;
     forever begin
       @(posedge clk);
       cycle++;
       core_sync_before = core_sync;
       core_sync = {core_sync[1:0], !rst_n};
+      valid_at_edge = s_axis_tvalid;
       input_taken = s_axis_tvalid && ready_seen && core_checks;
       output_taken = valid_seen && m_axis_tready && core_checks;
       #(clk_drive);
@@ -687,6 +755,7 @@ module nith_sic_tb;
       if (core_checks) begin
         check_core_ports(output_taken);
       end
+      check_sleep(valid_at_edge);
       check_beam();
       if (!core_sync_before[2] && core_sync[2]) begin
         enter_core_reset();
@@ -731,6 +800,7 @@ module nith_sic_tb;
         end
         if (apb_sync[2]) begin
           apb_reset_edges++;
+          irq_enable_model = '0;
           if (apb_pready) begin
             fail("apb_pready high while the APB domain is in reset");
           end
@@ -772,10 +842,25 @@ module nith_sic_tb;
     read_data = apb_prdata;
     error = apb_pslverr;
     sampled = pclk_edge_time;
+    irq_at_access = irq;
     if (write && clear_writes) begin
       clear_write_pclk.push_back(pclk_cycle);
     end
+
+    // Hold irq to the status read at the same edge
+    if (!write && address[11:2] == ADDR_IRQ_STATUS[11:2]) begin
+      irq_status_reads++;
+      if (irq != |(apb_prdata[1:0] & irq_enable_model)) begin
+        fail($sformatf("irq is %0d in the cycle in which IRQ_STATUS reads 0x%08h with IRQ_ENABLE %0d", irq, apb_prdata,
+                       irq_enable_model));
+      end
+    end
+    if (write && address[11:2] == ADDR_IRQ_ENABLE[11:2]) begin
+      irq_enable_model = write_data[1:0];
+    end
+
     apb_step();
+    irq_after_access = irq;
     if (write && clear_writes) begin
       clear_write_pclk.push_back(pclk_cycle);
     end
@@ -838,6 +923,18 @@ module nith_sic_tb;
     end
   endtask
 
+  // Write an interrupt register and check that irq follows one pclk cycle later
+  task automatic write_irq(input logic [11:0] address, input logic [31:0] data, input bit old_level, input bit new_level,
+                           input string label);
+    write_register(address, data);
+    irq_edges++;
+    if (irq_at_access != old_level || irq_after_access != new_level) begin
+      fail($sformatf("%s: irq is %0d in the access cycle and %0d in the next, expected %0d and %0d", label, irq_at_access,
+                     irq_after_access, old_level, new_level));
+    end
+    $display("%0.1f ns  check %s: irq %0d, then %0d one pclk cycle after the write", $realtime, label, old_level, new_level);
+  endtask
+
   task automatic expect_irq(input bit expected, input string label);
     apb_step();
     apb_step();
@@ -860,20 +957,26 @@ module nith_sic_tb;
       fail($sformatf("apb_pslverr on a read of %s", counter_name[id]));
     end
     if (!copy_plausible(id, int'(data), sampled)) begin
-      fail($sformatf("%s reads %0d, the counter was %0d to %0d at that time and never held it within %0d pclk periods before",
-                     counter_name[id], data, count_low[id], count_high[id], COPY_AGE_PCLK));
+      fail($sformatf("%s reads %0d, the counter is %0d and held no such value within %0d pclk periods before the read",
+                     counter_name[id], data, count[id], COPY_AGE_PCLK));
     end
   endtask
 
-  // Counter poller
+  // Poll the copies and the interrupt status
   initial begin : counter_poller
     int id;
+    logic [31:0] data;
+    bit error;
     id = 0;
     forever begin
       apb_step();
       if (poll_enable && !apb_busy && apb_sync == 3'b000 && presetn) begin
-        read_counter(id);
-        id = (id + 1) % 3;
+        if (id < 3) begin
+          read_counter(id);
+        end else begin
+          apb_read(ADDR_IRQ_STATUS, data, error);
+        end
+        id = (id + 1) % 4;
         repeat (poll_gap) apb_step();
       end
     end
@@ -909,13 +1012,23 @@ module nith_sic_tb;
     for (int id = 0; id < 3; id++) begin
       apb_read(counter_address[id], data, error);
       counter_reads++;
-      if (error || count_low[id] != count_high[id] || int'(data) != count_low[id]) begin
-        fail($sformatf("%s: %s reads %0d, expected %0d", label, counter_name[id], data, count_low[id]));
+      if (error || int'(data) != count[id]) begin
+        fail($sformatf("%s: %s reads %0d, expected %0d", label, counter_name[id], data, count[id]));
       end
     end
     $display("%0.1f ns  check counters %s: PRB_COUNT %0d, FRAME_ERR_COUNT %0d, MOD_ERR_COUNT %0d",
-             $realtime, label, count_low[COUNT_PRB], count_low[COUNT_FRAME], count_low[COUNT_MOD]);
+             $realtime, label, count[COUNT_PRB], count[COUNT_FRAME], count[COUNT_MOD]);
   endtask
+
+  // Compare the counts with the case totals
+  function automatic void check_case_totals();
+    if (count[COUNT_PRB] != meta_memory[0] || count[COUNT_FRAME] != meta_memory[3]
+        || count[COUNT_MOD] != meta_memory[4]) begin
+      fail($sformatf("case %s counts %0d PRBs, %0d framing and %0d modulation errors, expected %0d, %0d and %0d", case_name,
+                     count[COUNT_PRB], count[COUNT_FRAME], count[COUNT_MOD], meta_memory[0], meta_memory[3],
+                     meta_memory[4]));
+    end
+  endfunction
 
   // Send every PRB of the case once
   task automatic send_all();
@@ -1006,24 +1119,38 @@ module nith_sic_tb;
   task automatic test_framing();
     write_register(ADDR_IRQ_ENABLE, 32'h3);
     expect_irq(1'b0, "irq low with no error");
+    poll_gap = 0;
     poll_enable = 1'b1;
     send_all();
     wait_drained();
     poll_enable = 1'b0;
     expect_counters("after the framing case");
-    if (count_low[COUNT_FRAME] != case_frame_errors || count_low[COUNT_MOD] != case_mod_errors) begin
+    if (count[COUNT_FRAME] != case_frame_errors || count[COUNT_MOD] != case_mod_errors) begin
       fail("the framing case did not count its errors");
     end
 
     // Clear the interrupt bits
     expect_register(ADDR_IRQ_STATUS, {30'b0, case_mod_errors > 0, case_frame_errors > 0}, 32'h3, "IRQ_STATUS after errors");
     expect_irq(1'b1, "irq with both sources enabled");
-    write_register(ADDR_IRQ_STATUS, 32'h1);
+    write_irq(ADDR_IRQ_STATUS, 32'h1, 1'b1, case_mod_errors > 0, "irq with MOD_ERR left");
     expect_register(ADDR_IRQ_STATUS, {30'b0, case_mod_errors > 0, 1'b0}, 32'h3, "IRQ_STATUS after clearing FRAME_ERR");
-    expect_irq(case_mod_errors > 0, "irq with MOD_ERR left");
-    write_register(ADDR_IRQ_STATUS, 32'h2);
+    write_irq(ADDR_IRQ_STATUS, 32'h2, case_mod_errors > 0, 1'b0, "irq after clearing both");
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after clearing MOD_ERR");
-    expect_irq(1'b0, "irq after clearing both");
+
+    // Reset the core alone, which clears the counters and moves both copies to 0
+    check_case_totals();
+    whole_case = 1'b0;
+    $display("%0.1f ns  rst_n low for 4 cycles in idle, with both error counts nonzero", $realtime);
+    rst_n = 1'b0;
+    clk_wait(4);
+    rst_n = 1'b1;
+    while (core_sync != 3'b000) begin
+      clk_step();
+    end
+    expect_counters("after the core reset");
+    expect_register(ADDR_IRQ_STATUS, {30'b0, case_mod_errors > 0, case_frame_errors > 0}, 32'h3,
+                    "IRQ_STATUS set by the copies clearing in the core reset");
+    write_irq(ADDR_IRQ_STATUS, 32'h3, 1'b1, 1'b0, "irq after clearing the bits set by the core reset");
   endtask
 
   task automatic test_core_reset();
@@ -1109,14 +1236,19 @@ module nith_sic_tb;
     do begin
       apb_read(ADDR_PRB_COUNT, data, error);
       waited = int'(($realtime - apb_reset_end_time) / PCLK_PERIOD);
-    end while (int'(data) != count_low[COUNT_PRB] && waited < COPY_AGE_PCLK + 3);
-    if (int'(data) != count_low[COUNT_PRB]) begin
-      fail($sformatf("PRB_COUNT still reads %0d %0d pclk periods after the APB reset, expected %0d", data, waited, count_low[COUNT_PRB]));
+    end while (int'(data) != count[COUNT_PRB] && waited < COPY_AGE_PCLK + 3);
+    if (int'(data) != count[COUNT_PRB]) begin
+      fail($sformatf("PRB_COUNT still reads %0d %0d pclk periods after the APB reset, expected %0d", data, waited, count[COUNT_PRB]));
     end
     $display("%0.1f ns  check copies after the APB reset in idle: PRB_COUNT %0d read within %0d pclk periods",
              $realtime, data, waited);
     expect_counters("after the APB reset in idle");
-    check_irq_status = 1'b0;
+
+    // Expect the returning copies to set the status bits, with irq held off by the reset enables
+    expect_register(ADDR_IRQ_STATUS, {30'b0, count[COUNT_MOD] > 0, count[COUNT_FRAME] > 0}, 32'h3,
+                    "IRQ_STATUS set by the copies returning after the APB reset");
+    write_irq(ADDR_IRQ_ENABLE, 32'h3, 1'b0, 1'b1, "irq once IRQ_ENABLE is written after the APB reset");
+    write_irq(ADDR_IRQ_STATUS, 32'h3, 1'b1, 1'b0, "irq after clearing the bits set by the APB reset");
   endtask
 
   task automatic test_apb();
@@ -1177,9 +1309,8 @@ module nith_sic_tb;
     expect_register(ADDR_IRQ_ENABLE, 32'h1, 32'h3, "IRQ_ENABLE written 1");
     write_register(ADDR_IRQ_ENABLE, 32'h2);
     expect_register(ADDR_IRQ_ENABLE, 32'h2, 32'h3, "IRQ_ENABLE written 2");
-    write_register(ADDR_IRQ_STATUS, 32'h3);
+    write_irq(ADDR_IRQ_STATUS, 32'h3, 1'b0, 1'b0, "irq with enables and no status");
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS cleared with nothing set");
-    expect_irq(1'b0, "irq with enables and no status");
     write_register(ADDR_IRQ_ENABLE, 32'h0);
     expect_register(ADDR_IRQ_ENABLE, 32'h0, 32'h3, "IRQ_ENABLE written 0");
     write_register(ADDR_CTRL, 32'h0);
@@ -1219,8 +1350,8 @@ module nith_sic_tb;
     end
     $display("%0.1f ns  check CTRL.ENABLE 0: the PRB in progress completed and the next header waited 2000 cycles", $realtime);
     expect_register(ADDR_STATUS, 32'h0, 32'h1, "STATUS.BUSY with ENABLE 0");
-    write_register(ADDR_CTRL, 32'h1);
     enable_expected = 1'b1;
+    write_register(ADDR_CTRL, 32'h1);
     wait_drained();
     $display("%0.1f ns  check CTRL.ENABLE 1: the waiting PRB was taken and completed", $realtime);
 
@@ -1230,16 +1361,12 @@ module nith_sic_tb;
     expect_counters("after a framing error");
     expect_register(ADDR_IRQ_STATUS, 32'h1, 32'h3, "IRQ_STATUS after a framing error");
     expect_irq(1'b0, "irq with no enable");
-    write_register(ADDR_IRQ_ENABLE, 32'h2);
-    expect_irq(1'b0, "irq with only MOD_ERR enabled");
-    write_register(ADDR_IRQ_ENABLE, 32'h1);
-    expect_irq(1'b1, "irq with FRAME_ERR enabled");
-    write_register(ADDR_IRQ_STATUS, 32'h2);
+    write_irq(ADDR_IRQ_ENABLE, 32'h2, 1'b0, 1'b0, "irq with only MOD_ERR enabled");
+    write_irq(ADDR_IRQ_ENABLE, 32'h1, 1'b0, 1'b1, "irq with FRAME_ERR enabled");
+    write_irq(ADDR_IRQ_STATUS, 32'h2, 1'b1, 1'b1, "irq after clearing the other bit");
     expect_register(ADDR_IRQ_STATUS, 32'h1, 32'h3, "IRQ_STATUS after clearing the other bit");
-    expect_irq(1'b1, "irq after clearing the other bit");
-    write_register(ADDR_IRQ_STATUS, 32'h1);
+    write_irq(ADDR_IRQ_STATUS, 32'h1, 1'b1, 1'b0, "irq after clearing FRAME_ERR");
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after clearing FRAME_ERR");
-    expect_irq(1'b0, "irq after clearing FRAME_ERR");
 
     // Raise MOD_ERR
     send_queue.push_back(coded);
@@ -1247,11 +1374,9 @@ module nith_sic_tb;
     expect_counters("after a modulation error");
     expect_register(ADDR_IRQ_STATUS, 32'h2, 32'h3, "IRQ_STATUS after a modulation error");
     expect_irq(1'b0, "irq with MOD_ERR not enabled");
-    write_register(ADDR_IRQ_ENABLE, 32'h3);
-    expect_irq(1'b1, "irq with both enabled");
-    write_register(ADDR_IRQ_STATUS, 32'h2);
+    write_irq(ADDR_IRQ_ENABLE, 32'h3, 1'b0, 1'b1, "irq with both enabled");
+    write_irq(ADDR_IRQ_STATUS, 32'h2, 1'b1, 1'b0, "irq after clearing MOD_ERR");
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS after clearing MOD_ERR");
-    expect_irq(1'b0, "irq after clearing MOD_ERR");
 
     // Clear FRAME_ERR without pause while framing errors arrive. Each set must show on irq, even one that
     // meets a clearing write in the same cycle.
@@ -1330,15 +1455,11 @@ module nith_sic_tb;
       fail($sformatf("%0d m_axis beats differ from the model", mismatches));
     end
     expect_counters("at the end");
-    if (whole_case && (count_low[COUNT_PRB] != meta_memory[0] || count_low[COUNT_FRAME] != meta_memory[3]
-                       || count_low[COUNT_MOD] != meta_memory[4])) begin
-      fail($sformatf("case %s counts %0d PRBs, %0d framing and %0d modulation errors", case_name,
-                     meta_memory[0], meta_memory[3], meta_memory[4]));
+    if (whole_case) begin
+      check_case_totals();
     end
     expect_register(ADDR_STATUS, 32'h0, 32'h1, "STATUS.BUSY at the end");
-    if (check_irq_status) begin
-      expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS at the end");
-    end
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS at the end");
     $display("check m_axis data: %0d beats of %0d PRBs equal to the model, in order, tlast included", beats_compared, prbs_done);
     $display("check m_axis handshake: tvalid held, tdata and tlast stable through %0d waiting cycles", waiting_cycles);
     $display("check reset ports: s_axis_tready and m_axis_tvalid low at %0d clk edges in reset, apb_pready low at %0d pclk edges in reset",
@@ -1346,9 +1467,13 @@ module nith_sic_tb;
     $display("check reset release: s_axis_tready low in the first cycle and high in the second after %0d of %0d core resets",
              release_checks, core_resets);
     $display("check unknown values: outputs known at %0d clk and %0d pclk edges after reset", core_value_checks, apb_value_checks);
+    $display("check sleep: s_axis_tready low in %0d cycles of %0d sleep periods, at most %0d quiet cycles with it high; %0d wakes, slowest %0d cycles; %0d cycles of a header held off by CTRL.ENABLE 0",
+             sleep_low_cycles, sleep_periods, longest_awake, wakes, slowest_wake, disabled_headers);
     $display("check beam pipe: beam_out equal to beam_in of two cycles before at %0d edges", beam_checks);
     $display("check counter copies: %0d reads within %0d pclk periods of the true count", counter_reads, COPY_AGE_PCLK);
     $display("check APB: %0d transfers, each with exactly one wait state", apb_transfers);
+    $display("check irq: equal to IRQ_STATUS and IRQ_ENABLE at %0d status reads, one pclk cycle after %0d writes",
+             irq_status_reads, irq_edges);
     $display("BENCH PASS");
     $finish;
   endtask
