@@ -43,3 +43,37 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain by three flops"
+
+# functional ports while the chains shift, held to their functional budgets
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.460]
+
+[[timing.port]]
+name = "beam_in*"
+modes = ["shift"]
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "beam_out*"
+modes = ["shift"]
+output_ns = [0.0, 0.510]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 5.0]

@@ -1,0 +1,104 @@
+# Nith-SIC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN := nith_sic
+THREADS ?= 4
+BUILD ?= build/flow
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD THREADS
+
+# RTL as listed in design.json
+RTL_FILES := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
+export RTL_FILES
+
+FLOW_COMMON := flow/settings.tcl flow/open.tcl
+SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/ports.sdc
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+LOGS := $(BUILD)/logs
+
+# Run one stage, keep its log and time, and show its progress lines
+define stage
+	@mkdir -p $(LOGS)
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); set +e; \
+	$(2) 2>&1 | tee $(LOGS)/$(1).log | grep --line-buffered -E '^(flow|synth|floorplan|scan|image|Error|\[ERROR)'; \
+	status=$${PIPESTATUS[0]}; set -e; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds" >> $(LOGS)/times.txt; \
+	echo "flow: $(1) took $$seconds s"; \
+	exit $$status
+endef
+
+.PHONY: all synth floorplan pdn scan gpl place image check-floorplan ci ci-bench ci-flow ci-early ci-floorplan
+
+all: place
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+pdn: $(BUILD)/pdn/$(DESIGN).odb
+scan: $(BUILD)/scan/$(DESIGN).odb
+gpl: $(BUILD)/gpl/$(DESIGN).odb
+place: $(BUILD)/place/$(DESIGN).odb
+
+$(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) design.json flow/settings.tcl flow/synth.tcl
+	$(call stage,synth,yosys -c flow/synth.tcl)
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(FLOW_COMMON) $(SDC) flow/floorplan.tcl
+	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_COMMON) flow/pdn.tcl
+	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/pdn/$(DESIGN).odb $(FLOW_COMMON) flow/scan.tcl
+	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/gpl/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/gpl.tcl
+	$(call stage,gpl,$(OPENROAD) flow/gpl.tcl)
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/gpl/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/place.tcl
+	$(call stage,place,$(OPENROAD) flow/place.tcl)
+
+# Layout picture of the placed design
+image: $(BUILD)/place/$(DESIGN).png
+
+$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl flow/image.py
+	$(call stage,image,$(OPENROAD) flow/image.tcl)
+
+# Floorplan and scan targets on the latest placed database
+PLACED ?= $(BUILD)/place/$(DESIGN).odb
+check-floorplan:
+	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Continuous integration
+CI_STEPS := bench flow early floorplan
+ci:
+	@passed=0; failed=0; flow_failed=0; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step started"; \
+	  if [ "$$flow_failed" = 1 ] && [ $$step != bench ]; then \
+	    failed=$$((failed + 1)); echo "ci: $$step failed, not run because the flow failed"; \
+	  elif $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	    [ $$step != flow ] || flow_failed=1; \
+	  fi; \
+	done; \
+	echo "ci: took $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-bench
+
+ci-flow: gpl
+
+ci-early:
+	test -f $(BUILD)/gpl/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/gpl/$(DESIGN).odb --out build/signoff/ci-early
+
+ci-floorplan:
+	test -f $(BUILD)/gpl/$(DESIGN).odb
+	PLACED=$(BUILD)/gpl/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
