@@ -43,12 +43,10 @@ module nith_decision #(
     logic        last;
   } round_t;
 
+  // Test the range by the bits above the result, which is shallower than a compare
   function automatic logic signed [23:0] saturate_24(input logic signed [47:0] value);
-    if (value > 48'sd8388607) begin
-      return 24'sd8388607;
-    end
-    if (value < -48'sd8388608) begin
-      return -24'sd8388608;
+    if (value[47:23] != {25{value[47]}}) begin
+      return value[47] ? -24'sd8388608 : 24'sd8388607;
     end
     return value[23:0];
   endfunction

@@ -49,19 +49,17 @@ module nith_lane #(
     logic       writeback;
   } token_t;
 
+  // Test the range by the bits above the result, which is shallower than a compare
   function automatic logic signed [23:0] saturate_24(input logic signed [47:0] value);
-    if (value > 48'sd8388607) begin
-      return 24'sd8388607;
-    end
-    if (value < -48'sd8388608) begin
-      return -24'sd8388608;
+    if (value[47:23] != {25{value[47]}}) begin
+      return value[47] ? -24'sd8388608 : 24'sd8388607;
     end
     return value[23:0];
   endfunction
 
   token_t       command;
-  token_t [7:0] token;
-  logic   [7:0] token_valid;
+  token_t [8:0] token;
+  logic   [8:0] token_valid;
   logic         pipeline_clk;
 
   logic         bank_ren;
@@ -137,6 +135,9 @@ module nith_lane #(
   logic               sum_clk;
   logic [40:0]        biased_real;
   logic [40:0]        biased_imag;
+  logic signed [24:0] rounded_real;
+  logic signed [24:0] rounded_imag;
+  logic               rounded_clk;
   logic signed [23:0] filtered_real;
   logic signed [23:0] filtered_imag;
   logic               filtered_clk;
@@ -175,14 +176,14 @@ module nith_lane #(
       token_valid <= '0;
       partial_valid <= 1'b0;
     end else begin
-      token_valid <= {token_valid[6:0], command_valid};
-      partial_valid <= token_valid[7] && token[7].half;
+      token_valid <= {token_valid[7:0], command_valid};
+      partial_valid <= token_valid[8] && token[8].half;
     end
   end
 
   always_ff @(posedge pipeline_clk) begin
-    token <= {token[6:0], command};
-    partial_slot <= token[7].slot;
+    token <= {token[7:0], command};
+    partial_slot <= token[8].slot;
     partial_active <= lane_active;
   end
 
@@ -522,29 +523,42 @@ module nith_lane #(
     .sum      (biased_imag)
   );
 
-  nith_clock_gate filtered_gate (
+  nith_clock_gate rounded_gate (
     .clk         (clk),
     .enable      ((token_valid[6] && token[6].active) || rst),
+    .test_enable (scan_en),
+    .gclk        (rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk) begin
+    rounded_real <= biased_real[40:16];
+    rounded_imag <= biased_imag[40:16];
+  end
+
+  // Saturate in a stage of its own, because the rounding carry and the range test do not fit one cycle together
+  nith_clock_gate filtered_gate (
+    .clk         (clk),
+    .enable      ((token_valid[7] && token[7].active) || rst),
     .test_enable (scan_en),
     .gclk        (filtered_clk)
   );
 
   always_ff @(posedge filtered_clk) begin
-    filtered_real <= saturate_24(48'($signed(biased_real[40:16])));
-    filtered_imag <= saturate_24(48'($signed(biased_imag[40:16])));
+    filtered_real <= saturate_24(48'($signed(rounded_real)));
+    filtered_imag <= saturate_24(48'($signed(rounded_imag)));
   end
 
   // Force an inactive layer's term to zero after the last multiplier register, because its gated registers hold stale values
   always_comb begin
-    term_real = token[7].active ? filtered_real : 24'sd0;
-    term_imag = token[7].active ? filtered_imag : 24'sd0;
-    lane_active = first_active || token[7].active;
+    term_real = token[8].active ? filtered_real : 24'sd0;
+    term_imag = token[8].active ? filtered_imag : 24'sd0;
+    lane_active = first_active || token[8].active;
   end
 
   // Hold the first layer of the slot
   nith_clock_gate first_gate (
     .clk         (clk),
-    .enable      ((token_valid[7] && !token[7].half) || rst),
+    .enable      ((token_valid[8] && !token[8].half) || rst),
     .test_enable (scan_en),
     .gclk        (first_clk)
   );
@@ -552,7 +566,7 @@ module nith_lane #(
   always_ff @(posedge first_clk) begin
     first_real <= term_real;
     first_imag <= term_imag;
-    first_active <= token[7].active;
+    first_active <= token[8].active;
   end
 
   // Sum both layers at the lane edge
@@ -576,7 +590,7 @@ module nith_lane #(
 
   nith_clock_gate partial_gate (
     .clk         (clk),
-    .enable      ((token_valid[7] && token[7].half && lane_active) || rst),
+    .enable      ((token_valid[8] && token[8].half && lane_active) || rst),
     .test_enable (scan_en),
     .gclk        (partial_clk)
   );
@@ -595,7 +609,7 @@ module nith_lane #(
       assert (!load_write) else $error("lane %0d: load write in a write-back cycle", LANE);
     end
     if (!rst && symbol_valid) begin
-      for (int stage = 0; stage < 8; stage++) begin
+      for (int stage = 0; stage < 9; stage++) begin
         if (token_valid[stage]) begin
           assert (token[stage].slot != symbol_slot) else $error("lane %0d: symbol of RE slot %0d arrives after the slot is read again", LANE, symbol_slot);
         end
