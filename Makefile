@@ -17,6 +17,38 @@ FLOW_COMMON := flow/settings.tcl flow/open.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/ports.sdc
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+
+# Stamp a stage by the content of its inputs, so that a fresh checkout with new file dates reuses the build folder
+define stamp
+	@mkdir -p $(STAMPS)
+	@cat $(2) | sha256sum > $(STAMPS)/$(1).new
+	@cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1)
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) design.json flow/settings.tcl flow/synth.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FLOW_COMMON) $(SDC) flow/floorplan.tcl
+PDN_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_COMMON) flow/pdn.tcl
+SCAN_INPUTS = $(BUILD)/pdn/$(DESIGN).odb $(FLOW_COMMON) flow/scan.tcl
+GPL_INPUTS = $(BUILD)/scan/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/gpl.tcl
+PLACE_INPUTS = $(BUILD)/gpl/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/place.tcl
+IMAGE_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/image.tcl flow/image.py
+
+.PHONY: FORCE
+$(STAMPS)/synth: FORCE
+	$(call stamp,synth,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,floorplan,$(FLOORPLAN_INPUTS))
+$(STAMPS)/pdn: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call stamp,pdn,$(PDN_INPUTS))
+$(STAMPS)/scan: $(BUILD)/pdn/$(DESIGN).odb FORCE
+	$(call stamp,scan,$(SCAN_INPUTS))
+$(STAMPS)/gpl: $(BUILD)/scan/$(DESIGN).odb FORCE
+	$(call stamp,gpl,$(GPL_INPUTS))
+$(STAMPS)/place: $(BUILD)/gpl/$(DESIGN).odb FORCE
+	$(call stamp,place,$(PLACE_INPUTS))
+$(STAMPS)/image: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,image,$(IMAGE_INPUTS))
 
 # Run one stage, keep its log and time, and show its progress lines
 define stage
@@ -42,28 +74,28 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 gpl: $(BUILD)/gpl/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/synth/$(DESIGN).v: $(RTL_FILES) design.json flow/settings.tcl flow/synth.tcl
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth
 	$(call stage,synth,yosys -c flow/synth.tcl)
 
-$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/synth/$(DESIGN).v $(FLOW_COMMON) $(SDC) flow/floorplan.tcl
+$(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan
 	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_COMMON) flow/pdn.tcl
+$(BUILD)/pdn/$(DESIGN).odb: $(STAMPS)/pdn
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(BUILD)/scan/$(DESIGN).odb: $(BUILD)/pdn/$(DESIGN).odb $(FLOW_COMMON) flow/scan.tcl
+$(BUILD)/scan/$(DESIGN).odb: $(STAMPS)/scan
 	$(call stage,scan,$(OPENROAD) flow/scan.tcl)
 
-$(BUILD)/gpl/$(DESIGN).odb: $(BUILD)/scan/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/gpl.tcl
+$(BUILD)/gpl/$(DESIGN).odb: $(STAMPS)/gpl
 	$(call stage,gpl,$(OPENROAD) flow/gpl.tcl)
 
-$(BUILD)/place/$(DESIGN).odb: $(BUILD)/gpl/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/place.tcl
+$(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 
 # Layout picture of the placed design
 image: $(BUILD)/place/$(DESIGN).png
 
-$(BUILD)/place/$(DESIGN).png: $(BUILD)/place/$(DESIGN).odb flow/image.tcl flow/image.py
+$(BUILD)/place/$(DESIGN).png: $(STAMPS)/image
 	$(call stage,image,$(OPENROAD) flow/image.tcl)
 
 # Floorplan and scan targets on the latest placed database

@@ -392,6 +392,88 @@ lengths and chain 7 holds the ``pclk`` flip-flops, so no chain changes clock.
 ``scan_in`` enters on the north edge and ``scan_out`` leaves on the south edge.
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 
+Size
+----
+
+The plan estimated about 50,000 cells: 7,300 scan flip-flops and 43,000 other
+cells, 7,400 um2 in all. The first complete synthesis (run 02 in the run
+records) is about twice that, with every unit at its full size.
+
+.. list-table:: Cells per unit, each unit mapped on its own (run 02)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Four lanes (11,600 each)
+     - 46,400
+   * - Factor engine
+     - 27,302
+   * - Decision unit
+     - 10,421
+   * - Output stage
+     - 2,697
+   * - Input stage
+     - 2,133
+   * - Beam pipe
+     - 2,048
+   * - Detection control (scheduler, loader, register sets)
+     - 2,088
+   * - Counters and their handshake
+     - 1,070
+   * - Coefficient RAM wrappers
+     - 588
+   * - APB register file
+     - 224
+   * - Total
+     - 95,016
+
+The flat netlist of the same run has 103,977 cells and 13,840 um2, of which
+13,821 are flip-flops. The estimate missed three things. Every ASAP7 scan
+flip-flop has only an inverted output, so about 9,800 inverters come with
+them. The factor engine needs its work file in flip-flops (design review
+R11), 1,536 of them with two read ports. The lanes' multipliers are pipelined
+as carry-save trees with their rows registered, which doubles their
+flip-flops but is what closes 1,017 ps at SS. The design is neither padded
+nor cut to meet the estimate. The planned size stays at the specification's
+ceiling of 100,000 cells, and this is the corrected estimate.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, long side east-west, sized for 53%
+utilization (standard cells at the size of their scan flip-flops, plus
+macros, over the core) from the synthesized area. With 14,848 um2 of cells
+and 3,405 um2 of macros, the core is 235.01 x 146.88 um (run 02). The outline
+follows the synthesized area until RTL freeze, when it is fixed.
+
+.. code-block:: text
+
+             north: APB, irq, pclk     s_axis, clk, rst_n             scan_en, scan_in
+   +------+--------------------------------------------------+----------------------+------+
+   | beam |  APB   input stage   factor engine               | GRAM  COEF_F  COEF_C |beam  |
+   | west |--------------------------------------------------+----------------------|east  |
+   | 10um |   lane 0    lane 1     decision     lane 2    lane 3                     | 10um |
+   |      |------------------------------------------------------------------------|      |
+   |      | BANK0 <   BANK1 <  output stage  OUTBUF<  >BANK2     >BANK3               |      |
+   +------+------------------------------------------------------------------------+------+
+             south: scan_out            m_axis
+
+Macros sit on the north and south edges, so no row is cut in the middle of
+the die. All pins of a kit RAM are on one M4 edge, which faces the logic that
+uses it (``<`` and ``>`` above mark the pin edges). The north row holds the
+Gram and both coefficient RAMs in the north-east, next to the factor engine,
+with pins facing west. The south row holds the four working banks, each under
+its lane, and the output buffer at the centre. The output buffer's 521 pins
+face west into a channel of 30 um that holds the output stage and the
+``m_axis`` registers, and no bank pin edge faces it (design review R10). Banks
+2 and 3 are mirrored so that their pins face east, away from it. Macros keep
+a 2 um halo and channels of 14 um or more.
+
+The beam stages are fenced in 10 um strips along the west and east edges, and
+the bus between them crosses the die on the upper routing layers. The grid
+uses M1 and M2 rails, M5 and M6 straps with macro grids over the RAMs, M7
+straps to carry the vias up, and an M8 and M9 mesh. Signals use M1 to M7.
+
 Timing plan
 -----------
 
