@@ -31,7 +31,8 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FLOW_COMMON) $(SDC) flow/floorpl
 PDN_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb $(FLOW_COMMON) flow/pdn.tcl
 SCAN_INPUTS = $(BUILD)/pdn/$(DESIGN).odb $(FLOW_COMMON) flow/scan.tcl
 GPL_INPUTS = $(BUILD)/scan/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/gpl.tcl
-PLACE_INPUTS = $(BUILD)/gpl/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/place.tcl
+STITCH_INPUTS = $(BUILD)/gpl/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/stitch.tcl
+PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/place.tcl
 IMAGE_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/image.tcl flow/image.py
 
 .PHONY: FORCE
@@ -45,7 +46,9 @@ $(STAMPS)/scan: $(BUILD)/pdn/$(DESIGN).odb FORCE
 	$(call stamp,scan,$(SCAN_INPUTS))
 $(STAMPS)/gpl: $(BUILD)/scan/$(DESIGN).odb FORCE
 	$(call stamp,gpl,$(GPL_INPUTS))
-$(STAMPS)/place: $(BUILD)/gpl/$(DESIGN).odb FORCE
+$(STAMPS)/stitch: $(BUILD)/gpl/$(DESIGN).odb FORCE
+	$(call stamp,stitch,$(STITCH_INPUTS))
+$(STAMPS)/place: $(BUILD)/stitch/$(DESIGN).odb FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
 $(STAMPS)/image: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call stamp,image,$(IMAGE_INPUTS))
@@ -55,7 +58,7 @@ define stage
 	@mkdir -p $(LOGS)
 	@echo "flow: $(1) started"
 	@start=$$(date +%s); set +e; \
-	$(2) 2>&1 | tee $(LOGS)/$(1).log | grep --line-buffered -E '^(flow|synth|floorplan|scan|image|Error|\[ERROR)'; \
+	$(2) 2>&1 | tee $(LOGS)/$(1).log | grep --line-buffered -E '^(flow|synth|floorplan|scan|stitch|image|Error|\[ERROR)'; \
 	status=$${PIPESTATUS[0]}; set -e; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(1) $$seconds" >> $(LOGS)/times.txt; \
@@ -63,7 +66,7 @@ define stage
 	exit $$status
 endef
 
-.PHONY: all synth floorplan pdn scan gpl place image check-floorplan ci ci-bench ci-flow ci-early ci-floorplan
+.PHONY: all synth floorplan pdn scan gpl stitch place image check-floorplan scan-flush ci ci-bench ci-flow ci-early ci-floorplan
 
 all: place
 
@@ -72,6 +75,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 pdn: $(BUILD)/pdn/$(DESIGN).odb
 scan: $(BUILD)/scan/$(DESIGN).odb
 gpl: $(BUILD)/gpl/$(DESIGN).odb
+stitch: $(BUILD)/stitch/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
 
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth
@@ -89,6 +93,9 @@ $(BUILD)/scan/$(DESIGN).odb: $(STAMPS)/scan
 $(BUILD)/gpl/$(DESIGN).odb: $(STAMPS)/gpl
 	$(call stage,gpl,$(OPENROAD) flow/gpl.tcl)
 
+$(BUILD)/stitch/$(DESIGN).odb: $(STAMPS)/stitch
+	$(call stage,stitch,$(OPENROAD) flow/stitch.tcl)
+
 $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 
@@ -102,6 +109,10 @@ $(BUILD)/place/$(DESIGN).png: $(STAMPS)/image
 PLACED ?= $(BUILD)/place/$(DESIGN).odb
 check-floorplan:
 	PLACED=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# Shift a pattern through every scan chain of the placed netlist
+scan-flush:
+	PLACED=$(PLACED) $(OPENROAD) scripts/scan_flush/scan_flush.tcl
 
 # Continuous integration
 CI_STEPS := bench flow early floorplan
@@ -123,14 +134,14 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff/ci-bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-bench
 
-ci-flow: gpl
+ci-flow: stitch
 
 ci-early:
-	test -f $(BUILD)/gpl/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/gpl/$(DESIGN).odb --out build/signoff/ci-early
+	test -f $(BUILD)/stitch/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/stitch/$(DESIGN).odb --out build/signoff/ci-early
 
 ci-floorplan:
-	test -f $(BUILD)/gpl/$(DESIGN).odb
-	PLACED=$(BUILD)/gpl/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl
+	test -f $(BUILD)/stitch/$(DESIGN).odb
+	PLACED=$(BUILD)/stitch/$(DESIGN).odb $(OPENROAD) scripts/check_floorplan.tcl

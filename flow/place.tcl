@@ -1,7 +1,7 @@
 # Placement repair, legalization and timing
 
 source flow/open.tcl
-open_stage gpl
+open_stage stitch
 read_constraints func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [get_lib_cells $resizer_dont_use]
@@ -66,6 +66,9 @@ repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# Repair setup at the slow corner by sizing and buffering
+repair_timing -setup -setup_margin 0
 
 # Legalize
 detailed_placement

@@ -1,0 +1,58 @@
+Runs
+====
+
+Every run that decided something has a record beside this table. Timing is
+setup at SS 0.63 V 100 C in ``func``, with scan flip-flops, clock gates, 5%
+OCV, 30 ps of setup uncertainty, placement parasitics and ideal clocks. Hold
+is at the same corner with ideal clocks, so it says little before the clock
+tree. Overflow and DRC count need global and detailed routing, which no run
+has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL / flow commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01 first placement
+     - before 1d05a6e
+     - placement
+     - -274.4
+     - -71.3
+     - +10.8
+     - not run
+     - not run
+     - 12,148
+   * - 02 prefix adders
+     - ed1ee09 / 1d05a6e
+     - placement
+     - -160.5
+     - -23.8
+     - +10.5
+     - not run
+     - not run
+     - 13,840
+   * - 03 lane round stage
+     - 5c0c867 / 1d05a6e
+     - placement
+     - -63.0
+     - -1.7
+     - +10.3
+     - not run
+     - not run
+     - 13,899
+   * - 04 placement repair
+     - 5c0c867 / this commit
+     - placement
+     - -1.2
+     - -0.002
+     - +10.3
+     - not run
+     - not run
+     - 13,899
