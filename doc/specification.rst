@@ -194,47 +194,59 @@ cycle and layer l+4 in the second.
 
 The cancellation is fused with the next stage's filter. At stage s a lane
 reads its entry, subtracts the cancellation coefficient times the symbol
-decided at stage s-1, writes the result back two cycles after the read, and
-multiplies it by the stage-s filter coefficient. Stage 0 has no cancellation
-and the last stage needs no write-back. The same RE is read again 16 cycles
-later, which sets the loop budget below (cycles after the bank read of layer
-l of an RE).
+decided at stage s-1, writes the result back, and multiplies it by the
+stage-s filter coefficient. Stage 0 has no cancellation and the last stage
+needs no write-back. The same RE is read again 16 cycles later, which sets
+the loop budget below. Cycles count from the bank read request of layer l.
+Layer l+4 follows one cycle behind.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle
      - Event
+   * - 0
+     - Bank read requested (registered by the RAM wrapper)
    * - 1
-     - Bank data registered in the lane
+     - Macro read, at the end of the cycle. Symbol and cancellation
+       coefficient selected
    * - 2
-     - Cancel (coefficient times odd-integer symbol, 24-bit subtract),
-       write-back issued
-   * - 3 to 4
-     - Filter multiply, 16 x 24 complex, two register stages
-   * - 5 to 6
+     - Coefficient times odd-integer symbol, as carry-save rows
+   * - 3
+     - Bank data in the lane. Cancel (24-bit subtract and saturation),
+       operand registered
+   * - 4
+     - Write-back requested (macro write at the end of cycle 5). Filter
+       multiply, 16 x 24 complex, carry-save tree
+   * - 5 to 7
+     - Carry propagation, rounding, saturation
+   * - 8 and 9
      - Both layers summed in the lane, partial registered at the lane edge
-   * - 7 to 8
-     - Partial registered at the decision unit, four-way sum
-   * - 9 to 10
+       at the end of cycle 9
+   * - 10
+     - Four-way sum at the decision unit
+   * - 11 to 13
      - Bias correction, 24 x 16 real times complex, and its shift
-   * - 11
+   * - 14
      - Slice, symbol registered
-   * - 12 to 13
+   * - 15
      - Symbol written into every lane's symbol buffer, at the RE's slot
-   * - 18 and 19
-     - The next stage's cancels of layers l and l+4 read the symbol from that
-       slot
+   * - 17 and 18
+     - The next stage's cancels of layers l and l+4 select the symbol from
+       that slot
 
-The symbol reaches every lane by cycle 13, inside the 14-cycle window, with
-one cycle spare against the window and five against its use. A new symbol
-arrives every 2 cycles, so a single broadcast register would be overwritten
-before use (design review R1). Each lane keeps an 8-entry symbol buffer
-indexed by the RE's slot in the group, written by the broadcast and read by
-the cancellation. A bank address is never read in the cycle in which it is
-written. Assertions in the RTL check that every cancellation uses the symbol
-of its own RE and previous stage, that the symbol is in place within the
-window, and the read and write rule.
+The symbol is in every lane's buffer at the end of cycle 15, 14 cycles after
+the macro read, which is exactly the 14-cycle window, and one cycle ahead of
+its use. The filter multiply takes three register stages instead of the
+plan's two, and rounding and saturation one each, because they did not close
+1,017 ps at SS in fewer (run records 02 and 03). A new symbol arrives every 2
+cycles, so a single broadcast register would be overwritten before use
+(design review R1). Each lane keeps an 8-entry symbol buffer indexed by the
+RE's slot in the group, written by the broadcast and read by the
+cancellation. A bank address is never read in the cycle in which it is
+written. Assertions in the RTL check that no symbol arrives after its slot
+has been read again, which would make a cancellation use another RE's or
+another stage's symbol, and the read and write rule.
 
 Coefficients are fetched once per stage round. Each coefficient RAM read
 returns two complex words, so 4 reads of each RAM give the 8 filter and 8
@@ -477,11 +489,12 @@ straps to carry the vias up, and an M8 and M9 mesh. Signals use M1 to M7.
 Timing plan
 -----------
 
-Every RAM input and output is registered. The filter multiplier has two
-register stages and the bias multiplier two. Flip-flops and clock buffers are
-LVT. Other cells are RVT, LVT or SLVT as slack allows, with SLVT held near 10%
-of cells, well inside the 35% limit, because its leakage at SS 100 C is about
-six times that of LVT. After placement the setup slack at SS 0.63 V 100 C must
+Every RAM input and output is registered. The filter multiplier has three
+register stages and the bias multiplier three, with the shift in a stage of
+its own. Flip-flops and clock buffers are LVT. Other cells may be RVT, LVT or
+SLVT as slack allows, with SLVT held near 10% of cells, well inside the 35%
+limit, because its leakage at SS 100 C is about six times that of LVT. The
+runs so far map every cell to LVT. After placement the setup slack at SS 0.63 V 100 C must
 be no worse than 5% of the period (-51 ps) with scan flip-flops, clock gates,
 5% OCV and 30 ps of setup uncertainty.
 

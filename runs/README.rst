@@ -48,7 +48,7 @@ has reached yet.
      - not run
      - 13,899
    * - 04 placement repair
-     - 5c0c867 / this commit
+     - 5c0c867 / 2022645
      - placement
      - -1.2
      - -0.002

@@ -5,7 +5,7 @@ The placement stage now runs ``repair_timing -setup`` at the slow corner after
 ``repair_design`` and before legalization. Nothing else changed: the same
 synthesized netlist, floorplan, grid and global placement as run 03, which
 the content stamps of the make stages kept (only the placement stage ran
-again). RTL of commit 5c0c867, flow of commit 1d05a6e plus this change.
+again). RTL of commit 5c0c867, flow of commit 2022645.
 
 .. list-table::
    :header-rows: 1
