@@ -33,6 +33,8 @@ SCAN_INPUTS = $(BUILD)/pdn/$(DESIGN).odb $(FLOW_COMMON) flow/scan.tcl
 GPL_INPUTS = $(BUILD)/scan/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/gpl.tcl
 STITCH_INPUTS = $(BUILD)/gpl/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/stitch.tcl
 PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/place.tcl
+CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/cts.tcl
+GRT_INPUTS = $(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/grt.tcl
 IMAGE_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/image.tcl flow/image.py
 
 .PHONY: FORCE
@@ -50,6 +52,10 @@ $(STAMPS)/stitch: $(BUILD)/gpl/$(DESIGN).odb FORCE
 	$(call stamp,stitch,$(STITCH_INPUTS))
 $(STAMPS)/place: $(BUILD)/stitch/$(DESIGN).odb FORCE
 	$(call stamp,place,$(PLACE_INPUTS))
+$(STAMPS)/cts: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,cts,$(CTS_INPUTS))
+$(STAMPS)/grt: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,grt,$(GRT_INPUTS))
 $(STAMPS)/image: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call stamp,image,$(IMAGE_INPUTS))
 
@@ -66,7 +72,7 @@ define stage
 	exit $$status
 endef
 
-.PHONY: all synth floorplan pdn scan gpl stitch place image check-floorplan scan-flush ci ci-bench ci-flow ci-early ci-floorplan
+.PHONY: all synth floorplan pdn scan gpl stitch place cts grt image check-floorplan scan-flush ci ci-bench ci-flow ci-early ci-floorplan
 
 all: place
 
@@ -77,6 +83,8 @@ scan: $(BUILD)/scan/$(DESIGN).odb
 gpl: $(BUILD)/gpl/$(DESIGN).odb
 stitch: $(BUILD)/stitch/$(DESIGN).odb
 place: $(BUILD)/place/$(DESIGN).odb
+cts: $(BUILD)/cts/$(DESIGN).odb
+grt: $(BUILD)/grt/$(DESIGN).odb
 
 $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth
 	$(call stage,synth,yosys -c flow/synth.tcl)
@@ -99,6 +107,12 @@ $(BUILD)/stitch/$(DESIGN).odb: $(STAMPS)/stitch
 $(BUILD)/place/$(DESIGN).odb: $(STAMPS)/place
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 
+$(BUILD)/cts/$(DESIGN).odb: $(STAMPS)/cts
+	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/grt/$(DESIGN).odb: $(STAMPS)/grt
+	$(call stage,grt,$(OPENROAD) flow/grt.tcl)
+
 # Layout picture of the placed design
 image: $(BUILD)/place/$(DESIGN).png
 
@@ -113,6 +127,35 @@ check-floorplan:
 # Shift a pattern through every scan chain of the placed netlist
 scan-flush:
 	PLACED=$(PLACED) $(OPENROAD) scripts/scan_flush/scan_flush.tcl
+
+# Targets that the sign-off command does not measure, judged on the latest netlist and placed database
+.PHONY: project-checks project-vt-share project-gated-share project-cell-count project-four-state
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+PROJECT_CHECKS := vt-share gated-share cell-count four-state
+project-checks:
+	@passed=0; failed=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  echo "project-checks: $$check started"; \
+	  if $(MAKE) --no-print-directory project-$$check; then \
+	    passed=$$((passed + 1)); echo "project-checks: $$check passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "project-checks: $$check failed"; \
+	  fi; \
+	done; \
+	echo "project-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+project-vt-share:
+	DB=$(PLACED) $(OPENROAD) scripts/project/vt_share.tcl
+
+project-gated-share:
+	DB=$(PLACED) $(OPENROAD) scripts/project/gated_share.tcl
+
+project-cell-count:
+	NETLIST=$(NETLIST) DB=$(PLACED) $(OPENROAD) scripts/project/cell_count.tcl
+
+project-four-state:
+	NETLIST=$(NETLIST) WORK=build/scripts_work/four_state python3 scripts/project/four_state/four_state.py netlist
 
 # Continuous integration
 CI_STEPS := bench flow early floorplan

@@ -30,7 +30,7 @@ proc split_net {net master fanout level} {
     for {set first 0} {$first < [llength $column]} {incr first $fanout} {
       set members [lrange $column $first [expr {$first + $fanout - 1}]]
       set name "[$net getName]_${level}_$group"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set branch [odb::dbNet_create $block $name]
       set x 0
       set y 0

@@ -407,6 +407,37 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Scan inputs and output ports that a net reaches through buffers and inverters
+proc scan_loads {net} {
+  set flops {}
+  set ports {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lreplace $nets end end]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
 # Scan chains, traced from scan_in through the scan flops to scan_out
 set scan_flops {}
 set stitched 0
@@ -421,46 +452,40 @@ foreach inst [$block getInsts] {
 if {$stitched == 0} {
   result chains 0 "not checked, none of the [llength $scan_flops] scan flops is stitched yet"
 } else {
+  set first_stage_pattern {(\.meta|_reset_sync\.stage\\?\[0\\?\])(\\?\[[0-9]+\\?\])?(\$[^.]*)?$}
   set problems {}
   set visited [dict create]
   set lengths {}
   for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
-    while {1} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [$iterm getInst]
-        } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in {BUFx2_ASAP7_75t_L INVx1_ASAP7_75t_L}} {
-          set next [$iterm getInst]
-        }
+    set last ""
+    set ports {}
+    while {$net ne "NULL"} {
+      lassign [scan_loads $net] next ports
+      if {[llength $next] > 1} {
+        lappend problems "chain $chain forks into [llength $next] scan inputs after [expr {$last eq {} ? {its scan input} : [$last getName]}]"
+        break
       }
-      if {$next eq ""} break
-      if {[$next findITerm SI] ne "NULL"} {
-        if {[dict exists $visited [$next getName]]} {
-          lappend problems "[$next getName] in two chains"
-          break
-        }
-        dict set visited [$next getName] $chain
-        set clock [clock_root [$next findITerm CLK]]
-        if {$clock ne [expr {$chain == 7 ? "pclk" : "clk"}]} {
-          lappend problems "[$next getName] on $clock in chain $chain"
-        }
-        incr length
-        set net [[$next findITerm QN] getNet]
-      } else {
-        foreach iterm [$next getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
-          }
-        }
+      if {[llength $next] == 0} break
+      set last [lindex $next 0]
+      if {[dict exists $visited $last]} {
+        lappend problems "[$last getName] in two chains"
+        break
       }
-      if {$net eq "NULL"} break
+      dict set visited $last $chain
+      set clock [clock_root [$last findITerm CLK]]
+      if {$clock ne [expr {$chain == 7 ? "pclk" : "clk"}]} {
+        lappend problems "[$last getName] on $clock in chain $chain"
+      }
+      incr length
+      set net [[$last findITerm QN] getNet]
+      set ports {}
     }
-    set ends [expr {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"] >= 0}]
-    if {!$ends} {
+    if {"scan_out\[$chain\]" ni $ports} {
       lappend problems "chain $chain does not reach scan_out\[$chain\]"
+    } elseif {$last ne "" && [regexp $first_stage_pattern [$last getName]]} {
+      lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
     }
     lappend lengths $length
   }
@@ -472,7 +497,7 @@ if {$stitched == 0} {
     lappend problems "chains 0 to 6 differ in length ([join $core_lengths { }])"
   }
   result chains [expr {[llength $problems] == 0}] \
-    [expr {[llength $problems] ? [join $problems ", "] : "8 chains of [join $lengths { }] flops"}]
+    [expr {[llength $problems] ? [join [lrange $problems 0 9] ", "] : "8 chains of [join $lengths { }] flops"}]
 }
 
 puts "check_floorplan: $passed passed, $failed failed, $waived pending"

@@ -77,3 +77,14 @@ output_ns = [0.0, 5.0]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# scan ports in functional mode: nothing outside samples them, so their budget is zero
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]

@@ -1,0 +1,151 @@
+# Clock tree synthesis
+
+source flow/open.tcl
+
+# Add the fast corner for hold
+foreach lib $cell_libs(ff) {
+  read_liberty $lib
+}
+define_scene ss -mode default -liberty [concat $cell_libs(ss) $macro_libs]
+define_scene ff -mode default -liberty [concat $cell_libs(ff) $macro_libs]
+
+open_stage place
+read_constraints func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [get_lib_cells $resizer_dont_use]
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5, where the trunks are routed
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the core clock
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from the registers that feed them.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      dict lappend sram_clocks $inst $iterm [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+}
+puts "flow: took the clock pins of [dict size $sram_clocks] SRAMs off the tree"
+
+# Build the tree on clk and pclk through the clock gates
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+
+# Find the buffers of a tree that drive clock gates
+proc gate_feeds {net} {
+  set feeds {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    lappend feeds {*}[gate_feeds $output]
+    foreach load [$output getITerms] {
+      if {[string match ICG* [[[$load getInst] getMaster] getName]]} {
+        lappend feeds $inst
+        break
+      }
+    }
+  }
+  return $feeds
+}
+
+# Hang each SRAM on the nearest buffer that feeds clock gates, through a buffer of its own at its clock pins
+# The SRAM is then clocked about one gate ahead of its wrapper registers, which covers its 50 ps input hold and adds to its read path.
+# Its own buffer keeps the clock slew at the pins low over the run from the tree, which can reach 30 um.
+set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set index 0
+dict for {inst pins} $sram_clocks {
+  lassign $pins iterm net
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach feed [lsort -unique [gate_feeds $net]] {
+    lassign [$feed getLocation] feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $feed
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no buffer below [$net getName] feeds a clock gate for [$inst getName]"
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$index"]
+  set branch [odb::dbNet_create $block "sram_clock_$index"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm Y] connect $branch
+  foreach {iterm net} $pins {
+    $iterm connect $branch
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "flow: %s on %s, %.1f um away" [$inst getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr index
+}
+detailed_placement
+
+# Count port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+# Report the tree before repair
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold at both corners
+# Hold is repaired to 15 ps, because routing and flat timing at the top each take a few picoseconds from it.
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report timing at both corners with placement parasitics
+estimate_parasitics -placement
+check_constraints
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -scenes ss -group_path_count 5 -digits 1 > $report_dir/cts_hold_ss.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $report_dir/cts_hold_ff.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+foreach scene {ss ff} {
+  puts "flow: worst slack by path group at $scene"
+  report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
+}
+
+# Report register clock arrivals against their mean, as the port budgets use them
+dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend arrivals $corner [expr {$time * 1e12}]
+    }
+  }
+  dict for {corner times} $arrivals {
+    puts [format "flow: %s at %s, %d registers, arrival mean %.1f ps, min %.1f, max %.1f" $clock $corner [llength $times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+report_clock_latency -digits 1 > $report_dir/cts_latency.rpt
+report_design_area
+
+save_stage cts

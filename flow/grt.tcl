@@ -1,0 +1,46 @@
+# Global routing
+
+source flow/open.tcl
+
+# Add the fast corner for hold
+foreach lib $cell_libs(ff) {
+  read_liberty $lib
+}
+define_scene ss -mode default -liberty [concat $cell_libs(ss) $macro_libs]
+define_scene ff -mode default -liberty [concat $cell_libs(ff) $macro_libs]
+
+open_stage cts
+set ::clock_tree_built 1
+read_constraints func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Reserve routing room by layer
+# Leave M2 whole, because its hot spots did not clear within twelve rerouting passes with a third held back. M5 to M7 carry little and keep more for detailed routing.
+set_global_routing_layer_adjustment M3-M4 0.1
+set_global_routing_layer_adjustment M5-M7 0.2
+
+# Route
+set report_dir $build_dir/reports
+file mkdir $report_dir
+global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
+
+# Report timing at both corners with global route parasitics
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report_dir/grt_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $report_dir/grt_hold_ff.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+foreach scene {ss ff} {
+  puts "flow: worst slack by path group at $scene"
+  report_checks -path_delay min_max -scenes $scene -format slack_only -digits 1
+}
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+save_stage grt
+
+# Save the congestion map
+gui::dump_heatmap Routing $report_dir/grt_congestion.csv
+puts "flow: wrote $report_dir/grt_congestion.csv"
