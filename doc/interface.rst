@@ -150,7 +150,7 @@ Ports
      - out
      - 8
      - ``clk``/``pclk``
-     - Scan chain outputs, 0 before scan insertion
+     - Scan chain outputs, meaningful only while ``scan_en`` is 1
 
 Number formats
 --------------

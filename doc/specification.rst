@@ -404,6 +404,14 @@ lengths and chain 7 holds the ``pclk`` flip-flops, so no chain changes clock.
 ``scan_in`` enters on the north edge and ``scan_out`` leaves on the south edge.
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 
+The chains are stitched by location after global placement. Every ASAP7 scan
+flip-flop has only an inverted output, so the data inverts at every flop of a
+chain. Each synchronizer's first stage shifts into its own second stage, so
+no chain ends on a first stage. The stitched block of run 05 has seven
+``clk`` chains of 1,984 or 1,985 flip-flops and one ``pclk`` chain of 144.
+In ``func`` the scan ports carry nothing that is sampled outside, and their
+budget is zero.
+
 Size
 ----
 
@@ -454,9 +462,10 @@ Floorplan
 
 The outline is a rectangle of 1.6:1, long side east-west, sized for 53%
 utilization (standard cells at the size of their scan flip-flops, plus
-macros, over the core) from the synthesized area. With 14,848 um2 of cells
-and 3,405 um2 of macros, the core is 235.01 x 146.88 um (run 02). The outline
-follows the synthesized area until RTL freeze, when it is fixed.
+macros, over the core) from the synthesized area. With 14,922 um2 of cells
+and 3,405 um2 of macros, the core is 235.49 x 147.15 um and the die 237.65 x
+149.31 um (runs 03 to 05). The outline follows the synthesized area until RTL
+freeze, when it is fixed.
 
 .. code-block:: text
 

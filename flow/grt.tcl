@@ -40,7 +40,3 @@ report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
 
 save_stage grt
-
-# Save the congestion map
-gui::dump_heatmap Routing $report_dir/grt_congestion.csv
-puts "flow: wrote $report_dir/grt_congestion.csv"

@@ -56,3 +56,21 @@ has reached yet.
      - not run
      - not run
      - 13,899
+   * - 05 scan stitched
+     - 8bbd65b
+     - placement, 8 chains
+     - -2.3
+     - -0.004
+     - +10.3
+     - not run
+     - not run
+     - 13,899
+   * - 06 clock tree, global route
+     - 8bbd65b (run 04's placement)
+     - global route
+     - -59.5
+     - -4.17
+     - +3.2 (FF)
+     - 0
+     - not run
+     - 20,549 placed
