@@ -15,10 +15,15 @@ source constraints/common.sdc
 # Functional interfaces
 source constraints/ports.sdc
 
-# Scan ports, which nothing outside samples in this mode, given the whole cycle of their chain's clock
+# Scan ports
+# Nothing outside samples them in this mode, so they carry a token budget of 100 ps that only keeps their paths timed
 set core_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_clock 0 $core_chains_in
-set_output_delay {*}$core_clock 0 $core_chains_out
-set_input_delay {*}$apb_clock 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$apb_clock 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$core_clock -max 100 $core_chains_in
+set_input_delay {*}$core_clock -min 0 $core_chains_in
+set_output_delay {*}$core_clock -max 100 $core_chains_out
+set_output_delay {*}$core_clock -min 0 $core_chains_out
+set_input_delay {*}$apb_clock -max 100 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_clock -max 100 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[7]}]

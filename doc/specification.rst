@@ -409,8 +409,8 @@ flip-flop has only an inverted output, so the data inverts at every flop of a
 chain. Each synchronizer's first stage shifts into its own second stage, so
 no chain ends on a first stage. The stitched block of run 05 has seven
 ``clk`` chains of 1,984 or 1,985 flip-flops and one ``pclk`` chain of 144.
-In ``func`` the scan ports carry nothing that is sampled outside, and their
-budget is zero.
+In ``func`` the scan ports carry nothing that is sampled outside, so they
+get a token budget of 100 ps that only keeps their paths timed.
 
 Size
 ----

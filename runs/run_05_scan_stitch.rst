@@ -4,7 +4,7 @@ Run 05: scan chains stitched
 A stitch stage now runs between global placement and the placement repair.
 It builds eight chains by location: seven on ``clk`` and one on ``pclk``,
 each synchronizer's first stage shifting into its second, ``scan_in`` on the
-north edge and ``scan_out`` on the south. The scan ports get a zero budget in
+north edge and ``scan_out`` on the south. The scan ports get a token budget in
 ``func``, where nothing outside samples them, and the scan-enable buffers
 get instance names of their own, which the written netlist needs. Commit
 8bbd65b, same corner and derates as before.

@@ -78,13 +78,13 @@ name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
-# scan ports in functional mode: nothing outside samples them, so their budget is zero
+# scan ports in functional mode: nothing outside samples them, so a token budget keeps them timed
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
