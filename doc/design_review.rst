@@ -111,8 +111,9 @@ second reading of the plan.
      - A channel of about 30 um on the output buffer's pin side holds the
        output stage and the ``m_axis`` registers, and no bank pin edge faces
        it.
-     - Global route with no overflow at that edge, and the floorplan check of
-       macro orientation and channel widths. Global route not run yet.
+     - Global route with no overflow at that edge (run 06 routed the whole
+       block with none), and the floorplan check of macro orientation and
+       channel widths, in CI.
    * - R11
      - The factor work area in the single-port Gram RAM: the factorization,
        inversion and downdates of an eight-layer PRB need about 460 complex
