@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 DESIGN := nith_sic
-THREADS ?= 4
+THREADS ?= 8
 BUILD ?= build/flow
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD THREADS
@@ -16,6 +16,12 @@ export RTL_FILES
 FLOW_COMMON := flow/settings.tcl flow/open.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/ports.sdc
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+# The detailed router has a thread count of its own, pinned, since its result repeats only at a fixed count
+ROUTE_THREADS ?= 12
+# The router runs on jemalloc (Debian's libjemalloc2). On glibc's malloc its memory grew by 9 GB at each tenth of the
+# first pass on 12 threads, twice the rate on 8, so the 47 GB machine would run out halfway; glibc limited to two
+# arenas (MALLOC_ARENA_MAX=2) spent a fifth of the time in locks and took pin access from 9 to 20 minutes.
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
 
@@ -35,8 +41,9 @@ STITCH_INPUTS = $(BUILD)/gpl/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/stitch.tcl
 PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/place.tcl
 CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/cts.tcl
 GRT_INPUTS = $(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/grt.tcl
-ROUTE_INPUTS = $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/route.tcl
-FINAL_INPUTS = $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/final.tcl
+ROUTE_INPUTS = $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/route.tcl flow/fill.tcl
+ECO_INPUTS = $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/fill.tcl
+FINAL_INPUTS = $(BUILD)/eco/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/final.tcl
 GDS_INPUTS = $(BUILD)/final/$(DESIGN).def flow/gds.py
 IMAGE_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/image.tcl flow/image.py
 
@@ -61,7 +68,9 @@ $(STAMPS)/grt: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,grt,$(GRT_INPUTS))
 $(STAMPS)/route: $(BUILD)/grt/$(DESIGN).odb FORCE
 	$(call stamp,route,$(ROUTE_INPUTS))
-$(STAMPS)/final: $(BUILD)/route/$(DESIGN).odb FORCE
+$(STAMPS)/eco: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,eco,$(ECO_INPUTS))
+$(STAMPS)/final: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 $(STAMPS)/gds: $(BUILD)/final/$(DESIGN).odb FORCE
 	$(call stamp,gds,$(GDS_INPUTS))
@@ -81,7 +90,7 @@ define stage
 	exit $$status
 endef
 
-.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route final gds image image-final check-floorplan scan-flush ci ci-bench ci-flow ci-early ci-floorplan
+.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route eco final gds image image-final check-floorplan scan-flush ci ci-bench ci-flow ci-early ci-floorplan
 
 all: place
 
@@ -95,6 +104,7 @@ place: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -126,7 +136,12 @@ $(BUILD)/grt/$(DESIGN).odb: $(STAMPS)/grt
 	$(call stage,grt,$(OPENROAD) flow/grt.tcl)
 
 $(BUILD)/route/$(DESIGN).odb: $(STAMPS)/route
-	$(call stage,route,$(OPENROAD) flow/route.tcl)
+	@test -f $(ROUTE_MALLOC) || { echo "flow: $(ROUTE_MALLOC) not found: apt-get install libjemalloc2"; exit 1; }
+	$(call stage,route,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/route.tcl)
+
+$(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
+	@test -f $(ROUTE_MALLOC) || { echo "flow: $(ROUTE_MALLOC) not found: apt-get install libjemalloc2"; exit 1; }
+	$(call stage,eco,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/eco.tcl)
 
 $(BUILD)/final/$(DESIGN).odb: $(STAMPS)/final
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
@@ -201,11 +216,17 @@ project-four-state:
 # The build folder is reused stage by stage wherever the content of a stage's inputs is unchanged.
 .PHONY: signoff signoff-command signoff-project
 SIGNOFF_OUT ?= build/signoff/full
+PROJECT_THREADS ?= 4
 signoff: gds
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@echo "signoff: the sign-off command and the project checks run side by side, logs in $(SIGNOFF_OUT).log and $(SIGNOFF_OUT)-project.log"
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-command || failed=$$((failed + 1)); \
-	$(MAKE) --no-print-directory signoff-project || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 2 parts failed, see $(SIGNOFF_OUT)/ and the project checks above"; \
+	$(MAKE) --no-print-directory signoff-command > $(SIGNOFF_OUT).log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory signoff-project THREADS=$(PROJECT_THREADS) > $(SIGNOFF_OUT)-project.log 2>&1 & project=$$!; \
+	wait $$command || failed=$$((failed + 1)); \
+	wait $$project || failed=$$((failed + 1)); \
+	tail -40 $(SIGNOFF_OUT).log; grep '^project-checks:' $(SIGNOFF_OUT)-project.log; \
+	echo "signoff: $$failed of 2 parts failed, see $(SIGNOFF_OUT)/ and the logs above"; \
 	test $$failed -eq 0
 
 signoff-command:

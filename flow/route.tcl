@@ -1,6 +1,7 @@
 # Detailed routing
 
 source flow/open.tcl
+source flow/fill.tcl
 open_stage grt
 set ::clock_tree_built 1
 read_constraints func
@@ -8,25 +9,22 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Fill the rows ahead of routing, so that the router sees the decap cells' metal
-set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-filler_placement $fill_cells
-global_connect
-check_supplies
-
-# Repair antennas by the technology's rules
-repair_antennas
-check_antennas -report_file $report_dir/route_antennas_before.rpt
+# ASAP7's technology LEF has no antenna rules, so no diode goes in ahead of routing (run 08 found none).
+# Fill and decap cells go in after routing (flow/fill.tcl), since they carry only M1 rails and obstructions. Placed
+# ahead of routing in run 08, they were instances for the router to hold, and its first pass took 2 hours at 41 GB.
 
 # Route
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 \
   -verbose 1
 
-# Repair antennas again on the routed wires, and reroute if any diode went in
+# Repair antennas on the routed wires, and reroute if any diode went in
 if {[repair_antennas]} {
   detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/route_antennas.rpt
+
+# Fill the rows, now that the signal wires are in
+fill_rows
 
 # Stop if a net is left unrouted
 if {![design_is_routed]} {

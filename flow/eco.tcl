@@ -1,0 +1,112 @@
+# Timing ECO on the routed database
+#
+# Times the routed database with extracted parasitics at SS (setup) and FF (hold). Where either misses, the
+# fill comes out, timing is repaired on the extracted parasitics, the changed cells are legalized, the nets
+# whose pins changed or moved lose their wires and are routed again, the fill goes back in, and the result is
+# extracted and timed once more. Where nothing misses, the routed database is saved unchanged.
+
+source flow/open.tcl
+source flow/fill.tcl
+
+# Add the fast corner for hold
+foreach lib $cell_libs(ff) {
+  read_liberty $lib
+}
+define_scene ss -mode default -liberty [concat $cell_libs(ss) $macro_libs]
+define_scene ff -mode default -liberty [concat $cell_libs(ff) $macro_libs]
+
+open_stage route
+set ::clock_tree_built 1
+read_constraints func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Extract the routed wires and give the worst setup slack at SS and hold slack at FF, in ps
+proc extract_and_time {label} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "flow: eco %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $setup $hold]
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  return [list $setup $hold]
+}
+
+# Each net's pins, with the place, orientation and master of their cells
+proc net_signatures {} {
+  global block
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    set sigType [$net getSigType]
+    if {$sigType eq "POWER" || $sigType eq "GROUND"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient][[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+lassign [extract_and_time "routed"] setup hold
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report_dir/eco_setup_before.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $report_dir/eco_hold_before.rpt
+
+if {$setup >= 0 && $hold >= 0} {
+  puts "flow: eco: nothing misses, the routed database is kept"
+  save_stage eco
+  exit
+}
+
+# Take the fill out, and note every net's pins ahead of the changes
+remove_fillers
+set before [net_signatures]
+set cells_before [llength [$block getInsts]]
+
+# Repair on the extracted parasitics: setup first, then hold with the kit's hold buffers and the 5 ps margin of global routing
+set_dont_use [get_lib_cells $resizer_dont_use]
+global_route -start_incremental
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 0
+}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco.rpt
+
+# Take the wires off every net whose pins changed or moved, so that the detailed router builds them again
+set after [net_signatures]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "flow: eco changed [expr {[llength [$block getInsts]] - $cells_before}] cells in number, [dict size $after] nets, $rerouted nets to route again"
+
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "some nets are not routed after the eco"
+}
+check_antennas -report_file $report_dir/eco_antennas.rpt
+
+# Fill the rows again
+fill_rows
+
+extract_and_time "after repair"
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report_dir/eco_setup_after.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $report_dir/eco_hold_after.rpt
+
+save_stage eco
