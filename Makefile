@@ -42,7 +42,7 @@ PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/place.tc
 CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/cts.tcl
 GRT_INPUTS = $(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/grt.tcl
 ROUTE_INPUTS = $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/route.tcl flow/fill.tcl
-ECO_INPUTS = $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/fill.tcl
+ECO_INPUTS = $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/fill.tcl $(STAMPS)/eco_repair.setting
 FINAL_INPUTS = $(BUILD)/eco/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/final.tcl
 GDS_INPUTS = $(BUILD)/final/$(DESIGN).def flow/gds.py
 IMAGE_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/image.tcl flow/image.py
@@ -68,7 +68,10 @@ $(STAMPS)/grt: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,grt,$(GRT_INPUTS))
 $(STAMPS)/route: $(BUILD)/grt/$(DESIGN).odb FORCE
 	$(call stamp,route,$(ROUTE_INPUTS))
+# ECO_REPAIR=0 times the routed database and keeps it unchanged; its value is part of the stage's inputs
+ECO_REPAIR ?= 1
 $(STAMPS)/eco: $(BUILD)/route/$(DESIGN).odb FORCE
+	@mkdir -p $(STAMPS); echo "ECO_REPAIR=$(ECO_REPAIR)" | cmp -s - $(STAMPS)/eco_repair.setting || echo "ECO_REPAIR=$(ECO_REPAIR)" > $(STAMPS)/eco_repair.setting
 	$(call stamp,eco,$(ECO_INPUTS))
 $(STAMPS)/final: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
@@ -141,7 +144,7 @@ $(BUILD)/route/$(DESIGN).odb: $(STAMPS)/route
 
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
 	@test -f $(ROUTE_MALLOC) || { echo "flow: $(ROUTE_MALLOC) not found: apt-get install libjemalloc2"; exit 1; }
-	$(call stage,eco,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/eco.tcl)
+	$(call stage,eco,ECO_REPAIR=$(ECO_REPAIR) THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/eco.tcl)
 
 $(BUILD)/final/$(DESIGN).odb: $(STAMPS)/final
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
@@ -230,7 +233,7 @@ signoff: gds
 	test $$failed -eq 0
 
 signoff-command:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-project:
 	$(MAKE) --no-print-directory project-checks PLACED=$(BUILD)/final/$(DESIGN).odb NETLIST=$(BUILD)/final/$(DESIGN).v

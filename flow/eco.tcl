@@ -3,7 +3,8 @@
 # Times the routed database with extracted parasitics at SS (setup) and FF (hold). Where either misses, the
 # fill comes out, timing is repaired on the extracted parasitics, the changed cells are legalized, the nets
 # whose pins changed or moved lose their wires and are routed again, the fill goes back in, and the result is
-# extracted and timed once more. Where nothing misses, the routed database is saved unchanged.
+# extracted and timed once more. Where nothing misses the routed database is saved unchanged, and with ECO_REPAIR=0
+# in the environment it is saved unchanged without being timed.
 
 source flow/open.tcl
 source flow/fill.tcl
@@ -55,6 +56,13 @@ proc net_signatures {} {
   return $signatures
 }
 
+# With ECO_REPAIR=0 the routed database is kept as it is, untimed here; the final stage times it
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
+  puts "flow: eco: repair turned off (ECO_REPAIR=0), the routed database is kept as it is"
+  save_stage eco
+  exit
+}
+
 lassign [extract_and_time "routed"] setup hold
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report_dir/eco_setup_before.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $report_dir/eco_hold_before.rpt
@@ -64,6 +72,7 @@ if {$setup >= 0 && $hold >= 0} {
   save_stage eco
   exit
 }
+
 
 # Take the fill out, and note every net's pins ahead of the changes
 remove_fillers

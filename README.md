@@ -50,7 +50,8 @@ and grid. The block is **not signed off**: every open item is listed in `signoff
 
 The project needs the tools installed on the build machine: Yosys (with `read_slang`), OpenROAD and OpenSTA, the
 OpenROAD flow scripts' ASAP7 platform (used where it lies, at `$FLOW_HOME/platforms/asap7`), KLayout, Verilator,
-Python 3 with NumPy, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from
+Python 3 with NumPy, Debian's `libjemalloc2` (the detailed router runs on jemalloc, see the Makefile), and the `signoff`
+command, which is the project's sign-off. Only `SIGNOFF PASS` from
 `signoff run signoff/nith_sic.toml` counts as signed off.
 
 ## Test
@@ -71,15 +72,15 @@ Other targets:
 | `make scan-flush` | a shift simulation through all eight chains of the placed netlist |
 | `make project-checks` | scan flush, four-state reset run, cell count and utilization, SLVT share, flops behind clock gates, power ratios |
 | `make cts grt` | clock tree, then global routing |
-| `make route final gds THREADS=8` | detailed routing, the final database, netlist and SPEF, then the GDS |
+| `make route eco final gds THREADS=8` | detailed routing (12 threads of its own, `ROUTE_THREADS`), the timing ECO on the extracted routed database, the final database, netlist and SPEF, then the GDS |
 | `make image-final` | the layout picture of the routed block (M2 to M7) |
-| `make signoff THREADS=8` | every stage to GDS, the whole sign-off command, then the project checks on the final database (hours) |
+| `make signoff THREADS=8` | every stage to GDS, then the whole sign-off command and the project checks on the final database side by side (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make project-power` | standard-cell power at full, partial and idle load on the routed database, SS and TT |
 | `python3 tests/test_model.py` | the reference model's own checks |
 | `python3 model/accuracy.py` | fixed point against double precision |
 
 Each make stage saves its database and runs again only when the content of its inputs changes. Runs repeat exactly only
-at one thread count: the records in `runs/` use `THREADS=8`.
+at one thread count: the records in `runs/` use `THREADS=8`, and from run 11 the detailed router's own `ROUTE_THREADS=12`.
 
 ## Known weaknesses
 
