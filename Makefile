@@ -41,7 +41,7 @@ STITCH_INPUTS = $(BUILD)/gpl/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/stitch.tcl
 PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/place.tcl
 CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/cts.tcl
 GRT_INPUTS = $(BUILD)/cts/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/grt.tcl
-ROUTE_INPUTS = $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/route.tcl flow/fill.tcl
+ROUTE_INPUTS = $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/route.tcl flow/fill.tcl $(STAMPS)/route_iterations.setting
 ECO_INPUTS = $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/fill.tcl $(STAMPS)/eco_repair.setting
 FINAL_INPUTS = $(BUILD)/eco/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/final.tcl
 GDS_INPUTS = $(BUILD)/final/$(DESIGN).def flow/gds.py
@@ -66,7 +66,11 @@ $(STAMPS)/cts: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call stamp,cts,$(CTS_INPUTS))
 $(STAMPS)/grt: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,grt,$(GRT_INPUTS))
+# ROUTE_ITERATIONS bounds the detailed router's passes (its own default is 64, or until no marker is left); the value is
+# part of the stage's inputs
+ROUTE_ITERATIONS ?= 64
 $(STAMPS)/route: $(BUILD)/grt/$(DESIGN).odb FORCE
+	@mkdir -p $(STAMPS); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" | cmp -s - $(STAMPS)/route_iterations.setting || echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $(STAMPS)/route_iterations.setting
 	$(call stamp,route,$(ROUTE_INPUTS))
 # ECO_REPAIR=0 times the routed database and keeps it unchanged; its value is part of the stage's inputs
 ECO_REPAIR ?= 1
@@ -140,7 +144,7 @@ $(BUILD)/grt/$(DESIGN).odb: $(STAMPS)/grt
 
 $(BUILD)/route/$(DESIGN).odb: $(STAMPS)/route
 	@test -f $(ROUTE_MALLOC) || { echo "flow: $(ROUTE_MALLOC) not found: apt-get install libjemalloc2"; exit 1; }
-	$(call stage,route,THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/route.tcl)
+	$(call stage,route,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/route.tcl)
 
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
 	@test -f $(ROUTE_MALLOC) || { echo "flow: $(ROUTE_MALLOC) not found: apt-get install libjemalloc2"; exit 1; }

@@ -13,9 +13,11 @@ file mkdir $report_dir
 # Fill and decap cells go in after routing (flow/fill.tcl), since they carry only M1 rails and obstructions. Placed
 # ahead of routing in run 08, they were instances for the router to hold, and its first pass took 2 hours at 41 GB.
 
-# Route
+# Route, in at most ROUTE_ITERATIONS passes (64 when unset, the router's own default)
+set iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+puts "flow: detailed routing in at most $iterations passes"
 detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 \
-  -verbose 1
+  -droute_end_iter $iterations -verbose 1
 
 # Repair antennas on the routed wires, and reroute if any diode went in
 if {[repair_antennas]} {
