@@ -66,8 +66,8 @@ $(STAMPS)/cts: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call stamp,cts,$(CTS_INPUTS))
 $(STAMPS)/grt: $(BUILD)/cts/$(DESIGN).odb FORCE
 	$(call stamp,grt,$(GRT_INPUTS))
-# ROUTE_ITERATIONS bounds the detailed router's passes (its own default is 64, or until no marker is left); the value is
-# part of the stage's inputs
+# ROUTE_ITERATIONS is the detailed router's last pass, counted from 0 (its -droute_end_iter: 1 ran passes 0 and 1 in
+# run 11); by default 64, or until no marker is left. The value is part of the stage's inputs.
 ROUTE_ITERATIONS ?= 64
 $(STAMPS)/route: $(BUILD)/grt/$(DESIGN).odb FORCE
 	@mkdir -p $(STAMPS); echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" | cmp -s - $(STAMPS)/route_iterations.setting || echo "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" > $(STAMPS)/route_iterations.setting

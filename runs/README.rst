@@ -7,7 +7,8 @@ OCV and 30 ps of setup uncertainty, at the last stage reached: placement
 parasitics and ideal clocks up to run 05, global-route parasitics and the
 built tree from run 06. Hold is at SS with ideal clocks up to run 05 and at FF
 from run 06. DRC is the detailed router's marker count. Every run uses
-``THREADS=8`` from run 07.
+``THREADS=8`` from run 07, and the detailed router ``ROUTE_THREADS=12`` from
+run 11.
 
 .. list-table::
    :header-rows: 1
@@ -110,4 +111,13 @@ from run 06. DRC is the detailed router's marker count. Every run uses
      - +5.8 (FF)
      - 0
      - not run
+     - not recorded
+   * - 11 clean rebuild, route pass 0
+     - 2bc40b3 (rebuilt from an empty build folder)
+     - detailed route, pass 0
+     - -27.9 (global route)
+     - -0.080
+     - +5.5 (FF)
+     - 0
+     - 75,013 after pass 0
      - not recorded

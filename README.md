@@ -17,12 +17,14 @@ Design review. Run records are in `runs/`.
 ## Status
 
 The specification, bit-exact model, RTL, testbench and constraints are complete at full size, and the flow is written
-to GDS. The RTL is frozen at commit 5c0c867 and the outline is fixed (die 237.654 x 149.310 um). Run 08 takes the
-stitched placement through a balanced clock tree and global routing without overflow to within 9.3 ps of setup at SS.
-Its detailed route was stopped after the first pass, with 104,589 markers, so there is no GDS and no whole sign-off
-run yet, and the final and GDS stages have run only on the globally routed database. On the globally routed netlist
-the sign-off command passes gate simulation, equivalence, the RTL comparison, structure, crossings, placement, macros
-and grid. The block is **not signed off**: every open item is listed in `signoff/pending`.
+to GDS, with a timing ECO stage between detailed routing and the final database. The RTL is frozen at commit 5c0c867
+and the outline is fixed (die 237.654 x 149.310 um). Run 11 rebuilt every stage from an empty build folder: the
+balanced clock tree of run 08 came back unchanged, global routing had no overflow at -27.9 ps of setup at SS, and the
+detailed router's first pass left 75,013 markers (55% on M2) in 72 minutes on 12 threads, where run 08 left 104,589.
+No detailed route has reached zero markers, so no routed database has been through the final and GDS stages and no
+whole sign-off run has been made. On the globally routed netlist of run 08 the sign-off command passes gate
+simulation, equivalence, the RTL comparison, structure, crossings, placement, macros and grid. The block is **not
+signed off**: every open item is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
@@ -31,9 +33,9 @@ and grid. The block is **not signed off**: every open item is listed in `signoff
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants | met |
 | Line and branch coverage | 90% | passes (3 of 3 items) | sign-off coverage, in CI | met |
 | Setup at SS 0.63 V 100 C after placement, scan flops, 5% OCV, 30 ps | WNS no worse than -51 ps | -2.3 ps (TNS -4 ps) | run 05, commit 8bbd65b | met |
-| Setup at SS after the clock tree, global-route parasitics | no violation | -9.3 ps (TNS -31 ps) with M2 whole; -19.4 ps (TNS -49 ps) with a quarter of M2 held back, the flow's setting | runs 08 and 10 | open |
-| Hold at FF after the clock tree, global-route parasitics | no violation | +5.2 ps, +5.8 ps | runs 08 and 10 | met at global route |
-| Setup and hold at sign-off, every mode and corner | no violation | not run (detailed route not finished) | run 08 | open |
+| Setup at SS after the clock tree, global-route parasitics | no violation | -9.3 ps (TNS -31 ps) with M2 whole; -19.4 ps (TNS -49 ps) and, rebuilt, -27.9 ps (TNS -80 ps) with a quarter of M2 held back, the flow's setting | runs 08, 10 and 11 | open |
+| Hold at FF after the clock tree, global-route parasitics | no violation | +5.2 ps, +5.8 ps, +5.5 ps | runs 08, 10 and 11 | met at global route |
+| Setup and hold at sign-off, every mode and corner | no violation | not run (no finished detailed route) | run 11 | open |
 | Cell count | about 50,000 (ceiling 100,000) | 104,198 after synthesis | run 03, commit 5c0c867 | over the estimate, corrected in the specification |
 | Utilization | 53% at start | 52.9% planned, 60% after the tree | runs 05 and 08 | met at start |
 | Core outline, 1.6:1 | fixed at RTL freeze | core 235.494 x 147.150 um, die 237.654 x 149.310 um (35,484 um2) | fixed at commit 6302a7d | met |
@@ -43,7 +45,7 @@ and grid. The block is **not signed off**: every open item is listed in `signoff
 | No unknown control output after reset (four-state) | none | none in 3,921 samples | synthesized netlist of run 04 | met |
 | Static IR drop | at most 3% | not run (needs the routed database) | | open |
 | Idle and partial power at SS | at most 15% and 40% of full load | estimates 15.7% and 28.1% | global-route database of run 06, placement parasitics | open |
-| Detailed route | no violation | 104,589 markers after the first pass, run stopped | run 08 | open |
+| Detailed route | no violation | 75,013 markers after pass 0 (104,589 in run 08) | run 11 | open |
 | DRC and LVS | clean | not run (no GDS) | | open |
 
 ## Tools
@@ -97,7 +99,11 @@ at one thread count: the records in `runs/` use `THREADS=8`, and from run 11 the
 - Idle power is dominated by leakage at SS, and the estimate is just over the 15% limit. A threshold-voltage swap on
   paths with slack was tried on the global-route database, but incremental timing after the swaps was not
   consistent, so it is not part of the flow.
-- Detailed routing has not finished. Its first pass on about 125,000 instances took 2 hours on 8 threads at up to
-  41 GB and left 104,589 markers, 60% of them on M2. The next pass grew past 42 GB of the machine's 47 and was
-  stopped (run 08). Global routing now holds back a quarter of M2 for the next try (run 10, setup -19.4 ps at
-  global route); holding back 40% cost 50 ps of setup through clock skew (run 09).
+- Detailed routing has not finished. With a quarter of M2 held back and fill placed after routing, pass 0 takes 72
+  minutes on 12 threads and leaves 75,013 markers, 55% on M2 and 41% of them end-of-line keep-out; pass 1 runs at
+  about 13 minutes a tenth (run 11). On glibc's malloc the router's memory grew with its thread count until it would
+  exhaust the 47 GB machine, so the route stage runs on jemalloc (35.9 GB peak). Holding back more of M2 costs setup
+  through clock skew, since the tree is balanced before global routing (run 09).
+- Global routing and its repair, on a tree with the same balance rounds and register arrivals, gave -19.4 ps of setup
+  in run 10 and -27.9 ps in run 11, on another machine; what differs is not known.
+- The ECO stage has not run on a routed database.
