@@ -89,10 +89,10 @@ threads:
      - pass 1 reached 10% in 12 min 56 s; stopped, as it would need two hours
    * - e
      - jemalloc, pass 0 only
-     - see below
-     - see below
-     - see below
-     - see below
+     - 5 min 11 s
+     - done in 70 min 40 s, 75,013 markers
+     - peak 35.8 GB
+     - saved: 128,471 fill and decap cells placed after it, every net routed; the stage took 4,705 s
 
 The router's memory rises through each batch of its workers and falls at the
 batch's end. On glibc it grew at twice the rate on 12 threads that run 08 saw
@@ -161,8 +161,10 @@ cannot hold together with final, GDS and a whole sign-off run.
 Not run in this session
 -----------------------
 
-No routed database has been through the ECO, final and GDS stages, so there is
-no DRC or LVS count, no extracted timing, no IR drop, no routed power figure
-and no whole sign-off run. The ECO stage (``flow/eco.tcl``) has not run.
-
-RESULTS_PENDING
+Start e ended at the six-hour mark of the session, so its routed database
+(``build/flow/route``, made with ``ROUTE_ITERATIONS=0``) has not been through
+the ECO, final and GDS stages: there is no DRC or LVS count, no extracted
+timing, no IR drop, no routed power figure and no whole sign-off run. The ECO
+stage (``flow/eco.tcl``) has not run. The route stage's progress line reads
+"in at most 0 passes" for pass 0 alone; its wording is to be corrected with
+the stage's next change.
