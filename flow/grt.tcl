@@ -28,19 +28,24 @@ global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 # Repair slew and capacitance with global route parasitics, then reroute what moved
 # Placement parasitics read setup 60 ps better than global route did in run 06, so timing is repaired again here.
 set_dont_use [get_lib_cells $resizer_dont_use]
+# (scan_en free, as in flow/place.tcl)
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_design.rpt
 
-# Repair setup, then hold, with global route parasitics
-# Hold is repaired to 5 ps, on top of the 10 ps hold uncertainty of the constraints.
+# Repair setup, then hold, with global route parasitics, to margins that cover the step from global-route estimates
+# to extracted wires: on run 11's and 12's database, setup at SS went from -27.9 ps at global routing to -63.0 ps
+# extracted (35 ps worse), and hold at FF from +5.5 to -7.1 ps (13 ps worse), so setup is repaired to +35 ps and
+# hold to +20 ps, both on top of the constraints' uncertainties (30 and 10 ps).
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 35
 # Free the kit's hold buffers for hold repair, which the dont-use list bars along with every other xp cell
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_timing.rpt

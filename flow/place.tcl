@@ -63,9 +63,14 @@ insert_buffer -buffer_cell [lindex $port_buffer 0] -net scan_en -buffer_name sca
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout,
+# with scan_en free: under the func mode's case analysis repair_design passes over the constant scan enable tree, and
+# its die-wide second level reached 0.996 ns of slew at SS in run 12's sign-off; on run 12's global-route database
+# with placement parasitics it left 28 of 31 slew misses with the case analysis and none without (run 14)
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup at the slow corner by sizing and buffering
 repair_timing -setup -setup_margin 0

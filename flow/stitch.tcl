@@ -249,6 +249,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
     [llength $chain_flops($chain)] [expr {$wire / double($dbu)}]]
 }
 
+# Gate each scan output with the scan enable (flow/scan_gate.tcl), so that the outputs are 0 outside shift: the
+# chains' last flops have no reset, and the outputs were unknown after reset in run 12 (project check four-state)
+source flow/scan_gate.tcl
+gate_scan_outputs [ungated_scan_outputs]
+
 # Record the lengths for the shift simulation
 odb::dbStringProperty_create $block scan_chain_lengths $lengths
 
