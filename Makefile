@@ -47,6 +47,9 @@ ECO_INPUTS = $(BUILD)/droute/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/eco.tcl fl
 FINAL_INPUTS = $(BUILD)/eco/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/final.tcl
 GDS_INPUTS = $(BUILD)/final/$(DESIGN).def flow/gds.py
 IMAGE_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/image.tcl flow/image.py
+VIEWS_FROM ?= $(BUILD)/final
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_INPUTS = $(VIEWS_FROM)/$(DESIGN).odb $(VIEWS_FROM)/$(DESIGN).spef flow/settings.tcl $(SDC) flow/views.tcl
 
 .PHONY: FORCE
 $(STAMPS)/synth: FORCE
@@ -83,10 +86,12 @@ DROUTE_MINUTES ?= 0
 $(STAMPS)/droute: $(BUILD)/route/$(DESIGN).odb FORCE
 	@mkdir -p $(STAMPS); echo "DROUTE_ITERATIONS=$(DROUTE_ITERATIONS)" | cmp -s - $(STAMPS)/droute_iterations.setting || echo "DROUTE_ITERATIONS=$(DROUTE_ITERATIONS)" > $(STAMPS)/droute_iterations.setting
 	$(call stamp,droute,$(DROUTE_INPUTS))
-# ECO_REPAIR=0 times the routed database and keeps it unchanged; its value is part of the stage's inputs
+# ECO_REPAIR=0 times the routed database and keeps it unchanged. ECO_ROUTE_ITERATIONS is the router's last pass on
+# the ECO's nets, counted from 0 (64 when unset). Both values are part of the stage's inputs.
 ECO_REPAIR ?= 1
+ECO_ROUTE_ITERATIONS ?= 64
 $(STAMPS)/eco: $(BUILD)/droute/$(DESIGN).odb FORCE
-	@mkdir -p $(STAMPS); echo "ECO_REPAIR=$(ECO_REPAIR)" | cmp -s - $(STAMPS)/eco_repair.setting || echo "ECO_REPAIR=$(ECO_REPAIR)" > $(STAMPS)/eco_repair.setting
+	@mkdir -p $(STAMPS); echo "ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)" | cmp -s - $(STAMPS)/eco_repair.setting || echo "ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)" > $(STAMPS)/eco_repair.setting
 	$(call stamp,eco,$(ECO_INPUTS))
 $(STAMPS)/final: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
@@ -94,6 +99,8 @@ $(STAMPS)/gds: $(BUILD)/final/$(DESIGN).odb FORCE
 	$(call stamp,gds,$(GDS_INPUTS))
 $(STAMPS)/image: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call stamp,image,$(IMAGE_INPUTS))
+$(STAMPS)/views: $(VIEWS_FROM)/$(DESIGN).odb FORCE
+	$(call stamp,views,$(VIEWS_INPUTS))
 
 # Run one stage, keep its log and time, and show its progress lines
 define stage
@@ -164,7 +171,7 @@ $(BUILD)/droute/$(DESIGN).odb: $(STAMPS)/droute
 
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
 	@test -f $(ROUTE_MALLOC) || { echo "flow: $(ROUTE_MALLOC) not found: apt-get install libjemalloc2"; exit 1; }
-	$(call stage,eco,ECO_REPAIR=$(ECO_REPAIR) THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/eco.tcl)
+	$(call stage,eco,ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/eco.tcl)
 
 $(BUILD)/final/$(DESIGN).odb: $(STAMPS)/final
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
@@ -190,6 +197,21 @@ image: $(BUILD)/place/$(DESIGN).png
 
 $(BUILD)/place/$(DESIGN).png: $(STAMPS)/image
 	$(call stage,image,$(OPENROAD) flow/image.tcl)
+
+# Abstract and one Liberty model per corner of the final database, each in a session of its own
+.PHONY: views check-views
+VIEW_CORNERS := ss tt ff
+views: $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views
+	$(call stage,views-lef,VIEW=lef VIEWS_FROM=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMPS)/views
+	$(call stage,views-$*,VIEW=$* VIEWS_FROM=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl)
+
+# Compare the clock-to-output of the slow and fast models
+check-views:
+	python3 scripts/check_views.py $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib
 
 # Floorplan and scan targets on the latest placed database
 PLACED ?= $(BUILD)/place/$(DESIGN).odb

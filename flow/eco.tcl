@@ -134,7 +134,10 @@ dict for {name pins} $after {
 }
 puts "flow: eco changed [expr {[llength [$block getInsts]] - $cells_before}] cells in number, [dict size $after] nets, $rerouted nets to route again"
 
-detailed_route_on_wires -output_drc $report_dir/eco_drc.rpt -verbose 1
+# Route in at most ECO_ROUTE_ITERATIONS passes, since on a database with the first pass's markers the router's later
+# passes repair the whole die, not only the ECO's nets
+set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
+detailed_route_on_wires -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 if {![design_is_routed]} {
   error "some nets are not routed after the eco"
 }

@@ -2,8 +2,9 @@
 
 import pya
 
-# Show the routing layers M2 to M7 and the macro outlines, without the M8 and M9 mesh that covers the whole die
-shown = {(20, 0), (30, 0), (40, 0), (50, 0), (60, 0), (70, 0), (100, 0)}
+# Colour the upper routing layers M4 to M7, leaving out M1 to M3 and the M8 and M9 mesh,
+# which cover the whole die at this size
+colours = {(40, 0): 0xd04848, (50, 0): 0x48b048, (60, 0): 0x4870e0, (70, 0): 0xe0b030}
 
 view = pya.LayoutView()
 view.load_layout(gds_file, False)
@@ -15,7 +16,14 @@ layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current()
     source = (node.source_layer, node.source_datatype)
-    node.visible = source in shown
+    node.visible = source in colours
+    if source in colours:
+        properties = node.dup()
+        properties.fill_color = colours[source]
+        properties.frame_color = colours[source]
+        properties.dither_pattern = 0
+        properties.width = 1
+        view.set_layer_properties(layers, properties)
     layers.next()
 view.max_hier()
 view.zoom_fit()
