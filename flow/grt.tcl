@@ -45,8 +45,14 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 35
 # Free the kit's hold buffers for hold repair, which the dont-use list bars along with every other xp cell
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 20
+
+# Repair hold on placement parasitics inside an incremental global route, because with global-route parasitics every
+# hold buffer reroutes its nets and checks the whole grid for overflow: at a margin of 20 ps (3,194 endpoints) the
+# first pass had not ended after 30 minutes (run 14). Hold paths are mostly flop-to-flop scan links a few microns
+# long, where the estimates agree.
 global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_timing.rpt
 check_placement -verbose
