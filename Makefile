@@ -251,8 +251,9 @@ project-vt-share:
 project-gated-share:
 	DB=$(PLACED) $(OPENROAD) scripts/project/gated_share.tcl
 
+# The cell count is that of the synthesized netlist, whatever NETLIST the other checks read
 project-cell-count:
-	NETLIST=$(NETLIST) DB=$(PLACED) $(OPENROAD) scripts/project/cell_count.tcl
+	NETLIST=$(BUILD)/synth/$(DESIGN).v DB=$(PLACED) $(OPENROAD) scripts/project/cell_count.tcl
 
 project-four-state:
 	NETLIST=$(NETLIST) WORK=build/scripts_work/four_state python3 scripts/project/four_state/four_state.py netlist

@@ -140,3 +140,12 @@ run 11.
      - 0
      - 109,708 counted at 90% of the step
      - not recorded
+   * - 14 rebuild: grid, split tree, gated scan outputs, repair margins
+     - b9a0547 (pass-0 route, no ECO)
+     - every stage from synthesis, final, GDS, ``make signoff`` in both modes
+     - -57.7 (sign-off)
+     - -0.965
+     - +1.8 (FF, sign-off)
+     - 0
+     - 79,567 after pass 0; GDS: 16 of 19 rule items, 2,264 shapes; LVS 3,675 shorts
+     - 17,800

@@ -6,10 +6,11 @@ successive interference cancellation in four detection lanes, and sends the equa
 a second 256-bit stream. It is one flat ASAP7 block, `nith_sic`, at 983.04 MHz with eight SRAMs, and it carries a
 512-bit beamspace bus from its west edge to its east edge through two register stages.
 
-<img src="runs/images/place_05.png" width="480" alt="Placed nith_sic, run 05">
+<img src="runs/images/final_14.png" width="480" alt="Routed nith_sic, run 14">
 
-The picture is the placed block of run 05: SRAMs in blue, flip-flops in green, clock gates in red, other logic in
-grey, and the two beam stages fenced in orange along the west and east edges.
+The picture is the routed block of run 14, upper layers only: M4 in red, M5 in green, M6 in blue and M7 in yellow,
+with the M5 to M7 power straps as the regular grid and the eight SRAMs as the areas of straight M4 and M6 shapes. The
+placed block with its cell kinds is in `runs/images/place_05.png`.
 
 The specification is in `doc/`: start with the Nith-SIC specification, then the chapters Interface, Arithmetic and
 Design review. Run records are in `runs/`.
@@ -17,21 +18,19 @@ Design review. Run records are in `runs/`.
 ## Status
 
 The specification, bit-exact model, RTL, testbench and constraints are complete at full size, and the flow is written
-to GDS. The RTL is frozen at commit 5c0c867 and the outline is fixed (die 237.654 x 149.310 um). Run 11 rebuilt every
-stage from an empty build folder, to a detailed route of one pass (75,013 router markers, 55% on M2). Run 12 took that
-pass-0 route, without repair passes or ECO, through the final database, GDS and the first whole sign-off run in both
-modes (`make signoff`): the verdict was `SIGNOFF FAIL`, where every failed check failed only on a stale pending row
-(those checks pass on the routed block), and seven checks are open on the block itself: routing, DRC and LVS (the
-router's unrepaired markers), setup (-63.0 ps at SS) and hold (-7.1 ps at FF), clock slew at TT, slew and load, and
-IR drop. The block is **not signed off**: every open item is listed in `signoff/pending`, with the figures of run 12.
+to GDS and the hand-off views. The RTL is frozen at commit 5c0c867 and the outline is fixed (die 237.654 x 149.310
+um). Run 14 rebuilt every stage from synthesis with the denser top grid, the split clock tree, gated scan outputs and
+repair margins at global routing, routed it in one pass of the detailed router and took it through the final database,
+GDS and a whole sign-off run in both modes (`make signoff`). The verdict was `SIGNOFF FAIL`: IR drop and clocks now
+pass (their stale pending rows failed), hold passes in every mode and corner, and five checks are open on the block:
+routing, DRC and LVS (the router's unrepaired markers after pass 0), setup (-57.7 ps at SS on 82 endpoints) and slew
+(165 pins at SS on the unrepaired route, and the scan outputs' missing port buffers). The block is **not signed
+off**: every open item is listed in `signoff/pending`, with the figures of run 14.
 
-The detailed router's repair now runs in a stage of its own (`droute`): the router's single-step mode on the routed
-wires, an incremental step and then its schedule from row 3, within a time budget after which the database is saved
-and the next run goes on. On run 11's wires the incremental step, as slow as a full pass, stopped again and again on
-flip-flop inputs without an access point (twelve over run 13's starts), so no repair row has run yet. The ECO stage then
-repairs slew, setup and hold on the extracted parasitics and gates the scan outputs with the scan enable; it has not
-run in the flow. Two changes from run 13's trials wait for the next rebuild: M8 and M9 straps at half the pitch (IR
-drop) and a tree step that splits clock nets spanning more than 30 um (clock slew).
+Detailed routing is the open item that the others wait on. Pass 0 takes 75 minutes on 12 threads and leaves about
+80,000 markers, and no repair pass of the router has yet run on a database of the current flow. The droute stage
+(the router's repair rows in budgeted runs that resume) and the ECO stage (slew, setup and hold on the extracted
+parasitics) are written, but both only saved the routed database unchanged in runs 12 and 14.
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
@@ -40,22 +39,23 @@ drop) and a tree step that splits clock nets spanning more than 30 um (clock sle
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants | met |
 | Line and branch coverage | 90% | passes (3 of 3 items) | sign-off coverage, in CI | met |
 | Setup at SS 0.63 V 100 C after placement, scan flops, 5% OCV, 30 ps | WNS no worse than -51 ps | -2.3 ps (TNS -4 ps) | run 05, commit 8bbd65b | met |
-| Setup at SS after the clock tree, global-route parasitics | no violation | -9.3 ps (TNS -31 ps) with M2 whole; -19.4 ps (TNS -49 ps) and, rebuilt, -27.9 ps (TNS -80 ps) with a quarter of M2 held back, the flow's setting | runs 08, 10 and 11 | open |
-| Hold at FF after the clock tree, global-route parasitics | no violation | +5.2 ps, +5.8 ps, +5.5 ps | runs 08, 10 and 11 | met at global route |
-| Clock slew | at most 60 ps | 85.9 ps at TT on 43 of 14,036 clock pins | run 12 | open |
-| Slew and load | Liberty limits | 214 pins over 320 ps at SS (the scan enable's second buffer level at 0.996 ns), one pin at 24.2 fF against 23.04 | run 12 | open |
-| Setup and hold at sign-off, every mode and corner | no violation | setup -63.0 ps at SS in func (311 endpoints), +150.0 at TT, +237.8 at FF, shift +624.0 and more; hold +22.3 ps at SS, +6.2 at TT, -7.1 at FF in both modes (3 endpoints) | run 12, pass-0 route, no ECO, commit e9ff3db | open |
-| Cell count | about 50,000 (ceiling 100,000) | 104,198 after synthesis | run 03, commit 5c0c867 | over the estimate, corrected in the specification |
+| Setup at SS after the clock tree, global-route parasitics | no violation | -9.3 ps (TNS -31 ps) with M2 whole; -19.4 ps (TNS -49 ps) and, rebuilt, -27.9 ps (TNS -80 ps) with a quarter of M2 held back, the flow's setting; -44.3 ps (TNS -352 ps) in run 14, where hold repair put a buffer on a setup-critical endpoint | runs 08, 10, 11 and 14 | open |
+| Hold at FF after the clock tree, global-route parasitics | no violation | +5.2 ps, +5.8 ps, +5.5 ps; +11.0 ps after repair to a 20 ps margin | runs 08, 10, 11 and 14 | met at global route |
+| Clock slew | at most 60 ps | 43.2 ps (85.9 ps on 43 pins in run 12, before the tree stage split wide clock nets) | run 14 | met |
+| Port-register skew | at most 50.9 ps | 50.2 ps | run 14 | met, 0.7 ps to spare |
+| Slew and load | Liberty limits | 165 pins over 320 ps at SS, none at TT or FF, worst 0.408 ns on signal nets of the pass-0 route; eight scan outputs without a port buffer (fixed in the stitch stage, not yet rebuilt) | run 14 | open |
+| Setup and hold at sign-off, every mode and corner | no violation | setup -57.7 ps at SS in func (82 endpoints, TNS -0.965 ns), +167.0 at TT, +246.5 at FF, shift +623.0 and more; hold +33.1 ps at SS, +16.9 at TT, +1.8 at FF in both modes | run 14, pass-0 route, no ECO, commit b9a0547 | setup open, hold met |
+| Cell count | about 50,000 (ceiling 100,000) | 104,198 after synthesis | runs 03 and 14, commit 5c0c867 | over the estimate, corrected in the specification |
 | Utilization | 53% at start | 52.9% planned, 60% after the tree | runs 05 and 08 | met at start |
 | Core outline, 1.6:1 | fixed at RTL freeze | core 235.494 x 147.150 um, die 237.654 x 149.310 um (35,484 um2) | fixed at commit 6302a7d | met |
 | Scan chains | 8 chains, 0 to 6 on `clk` in equal lengths, 7 on `pclk` | 1,985 to 1,984 flops on `clk`, 144 on `pclk`; flush of every chain passes | run 05, `make scan-flush` | met |
 | SLVT share | at most 35% | 0% (every cell LVT) | placed database of run 04 | met |
 | Flip-flops behind clock gates | at least 90% | 99.75% (beam stages excluded) | placed database of run 04 | met |
-| No unknown control output after reset (four-state) | none | run 12's final netlist: `scan_out[0]` to `[6]` unknown after reset (chain ends without reset); with the ECO stage's scan-out gates, none in 3,921 samples (the gates applied to run 12's database outside the flow) | run 12 | open until a flow run carries the gates |
-| Static IR drop | at most 3% | 3.18% VDD (filter RAM, north-east corner), 3.67% VSS (lane 2's bank, south edge) with each bump a 16 um pad on its M9 straps (5.88% and 4.81% with one feed point a bump); with the M8 and M9 straps at half the pitch, 2.94% and 2.69% in a trial on the same database | runs 12 and 13 | open until a database is built with the new grid |
-| Idle and partial power at SS | at most 15% and 40% of full load | 14.9% and 27.6% (TT: 6.8% and 21.7%); estimates, typical-only SRAM models | run 12, final netlist with extracted parasitics | met, 0.1 point to spare |
-| Detailed route | no violation | 75,013 markers after pass 0 (104,589 in run 08); no repair pass has finished | run 11 | open |
-| DRC and LVS | clean | DRC: 15 of 18 rule items fail, about 2,000 shapes (M4 bends and spacing most); LVS: 3,429 shorts, from the unrepaired route | run 12 | open |
+| No unknown control output after reset (four-state) | none | none on the final netlist, with the scan outputs gated by the scan enable in the stitch stage | run 14 | met |
+| Static IR drop | at most 3% | 2.94% VDD, 2.70% VSS with each bump a 16 um pad on its M9 straps and the M8 and M9 straps every 5.4 um; estimates, SRAM power typical-only | run 14 | met |
+| Idle and partial power at SS | at most 15% and 40% of full load | 14.9% and 27.7% (TT: 6.8% and 21.8%); estimates, typical-only SRAM models | run 14, final netlist with extracted parasitics | met, 0.1 point to spare |
+| Detailed route | no violation | 79,567 markers after pass 0 (75,013 in run 11); no repair pass has run on a database of the current flow | run 14 | open |
+| DRC and LVS | clean | DRC: 16 of 19 rule items fail, 2,264 shapes (M4 bends and spacing most); LVS: 3,675 shorts, from the unrepaired route | run 14 | open |
 
 ## Tools
 
@@ -83,8 +83,10 @@ Other targets:
 | `make scan-flush` | a shift simulation through all eight chains of the placed netlist |
 | `make project-checks` | scan flush, four-state reset run, cell count and utilization, SLVT share, flops behind clock gates, power ratios |
 | `make cts grt` | clock tree, then global routing |
-| `make route droute eco final gds THREADS=8` | detailed routing: pass 0 (`route`) and the repair passes on its wires (`droute`, saved after each pass and resumed after a stop), both on 12 threads of their own (`ROUTE_THREADS`); the ECO on the extracted routed database (slew, setup, hold, scan-out gates); the final database, netlist and SPEF; the GDS. `ROUTE_ITERATIONS`, `DROUTE_ITERATIONS` and `ECO_REPAIR` are part of the stages' inputs: give the same values to every make call, or the stage runs again. `DROUTE_MINUTES` bounds one run of `droute`: at the bound it saves its database and next row and fails, and the next call goes on |
-| `make image-final` | the layout picture of the routed block (M2 to M7) |
+| `make route droute eco final gds THREADS=8` | detailed routing: pass 0 (`route`) and the repair passes on its wires (`droute`, saved after each pass and resumed after a stop), both on 12 threads of their own (`ROUTE_THREADS`); the ECO on the extracted routed database (slew, setup, hold, scan-out gates); the final database, netlist and SPEF; the GDS. `ROUTE_ITERATIONS`, `DROUTE_ITERATIONS`, `ECO_REPAIR` and `ECO_ROUTE_ITERATIONS` (the router's last pass in the ECO) are part of the stages' inputs: give the same values to every make call, or the stage runs again. `DROUTE_MINUTES` bounds one run of `droute`: at the bound it saves its database and next row and fails, and the next call goes on |
+| `make image-final` | the layout picture of the routed block (M4 to M7) |
+| `make views` | the hand-off views that the flow does not write itself: the abstract LEF and one Liberty model per corner (SS, TT, FF, mode func), each corner in an OpenROAD session of its own, in `build/flow/views`. The GDS, netlist and SPEF are `build/flow/final/nith_sic.{gds,v,spef}`, the constraints `constraints/` |
+| `make check-views` | fails when the FF model's clock-to-output is not below the SS model's on every arc |
 | `make bump-sites` | the IR feed points for `signoff/nith_sic.toml`, from the power grid |
 | `make signoff THREADS=8` | every stage to GDS, then the whole sign-off command and the project checks on the final database side by side (hours); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make project-power` | standard-cell power at full, partial and idle load on the routed database, SS and TT |
@@ -109,8 +111,9 @@ at one thread count: the records in `runs/` use `THREADS=8`, and from run 11 the
 - Idle power is dominated by leakage at SS (1.84 of 2.94 mW in the idle run of run 12). A threshold-voltage swap on
   paths with slack was tried on the global-route database, but incremental timing after the swaps was not
   consistent, so it is not part of the flow.
-- Detailed routing has not finished. With a quarter of M2 held back and fill placed after routing, pass 0 takes 72
-  minutes on 12 threads and leaves 75,013 markers, 55% on M2 and 41% of them end-of-line keep-out (run 11). The
+- Detailed routing has not finished. With a quarter of M2 held back and fill placed after routing, pass 0 takes 72 to
+  76 minutes on 12 threads and leaves 75,013 to 79,567 markers, 55% on M2 and 41% of them end-of-line keep-out (runs
+  11 and 14). The
   router's passes 1 and 2 rip up and reroute every net (about 13 minutes a tenth on 12 threads); on a database that
   already has wires it skips them and repairs only at markers, which the droute stage uses. On a routed database the
   router stopped on two pins without an access point (DRT-1231); the flow then clears those nets' wires and starts
@@ -121,15 +124,24 @@ at one thread count: the records in `runs/` use `THREADS=8`, and from run 11 the
   guard stopped the router while the sign-off command ran.
 - Global routing and its repair, on a tree with the same balance rounds and register arrivals, gave -19.4 ps of setup
   in run 10 and -27.9 ps in run 11, on another machine; what differs is not known.
-- The ECO stage has not run on a routed database. Its scan-out gates were tried on run 12's final database outside
-  the flow: the four-state run and the scan flush of all eight chains pass on it.
+- The ECO stage has not repaired a routed database: in runs 12 and 14 it saved the pass-0 route unchanged. Its
+  router is bounded by `ECO_ROUTE_ITERATIONS`, since on a database with pass 0's markers the router's later passes
+  repair the whole die.
+- The scan outputs leave through their scan-out gate without a port buffer in run 14 (electrical); the stitch stage
+  now puts the gate ahead of the stitch's buffer, which was tried on run 12's global-route database but has not gone
+  through a rebuild.
+- Hold repair at global routing runs on placement parasitics (with global-route parasitics each buffer rerouted and
+  checked the whole grid, and 3,194 endpoints did not finish a pass in 30 minutes). It put a 79 ps hold buffer on a
+  setup-critical endpoint, which is run 14's worst setup path at sign-off (-57.7 ps).
+- The project's cell-count check failed with a parse error in run 12 and run 14's `make signoff`, which handed it the
+  final netlist; it now reads the synthesized netlist in every case.
+- The hand-off Liberty models carry the func mode only, list VDD and VSS as plain pins, and time the SRAMs on their
+  typical views (estimates). The LEF abstract has not been read into a top level.
 - The flow's final report took its parasitics from the extraction in a session with two scenes and misreported
   timing (setup +105.6 ps, hold -127.5 ps at SS in run 12, against -63.0 and +22.3 from the sign-off command); the
   final and ECO stages now read the written SPEF for each scene.
-- Clock slew misses 60 ps at TT on 43 clock pins (run 12): the tree builder stops dividing a net's region at 15
-  sinks, so small gated nets whose registers lie far apart keep leaves of 60 um or more. Smaller sink clusters and a
-  slew bound for the builder's characterization changed nothing (run 13); the tree stage now splits every clock net
-  that spans more than 30 um (607 buffers, no clock pin over 60 ps at SS in the placement estimate, 32 ps more
-  insertion delay). It has not yet run through timing repair, routing or sign-off.
-- The layout picture of the routed block shows little beyond the macros: the wiring covers the die on M2 to M7.
+- The tree builder stops dividing a net's region at 15 sinks, so small gated nets whose registers lie far apart kept
+  leaves of 60 um or more and missed the clock slew limit in run 12. The tree stage splits every clock net that spans
+  more than 30 um (608 buffers in run 14, where clock slew passed at 43.2 ps). Port-register skew passes with 0.7 ps
+  to spare (50.2 ps against 50.9).
 - Idle power meets its limit by 0.1 point at SS (14.9%), an estimate on typical-only SRAM models.
