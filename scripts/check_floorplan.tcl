@@ -407,7 +407,7 @@ proc clock_root {iterm} {
   return ""
 }
 
-# Scan inputs and output ports that a net reaches through buffers and inverters
+# Scan inputs and output ports that a net reaches through buffers, inverters and the scan-out gates
 proc scan_loads {net} {
   set flops {}
   set ports {}
@@ -424,9 +424,10 @@ proc scan_loads {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      set through_gate [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {$through_gate || [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
