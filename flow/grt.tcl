@@ -49,10 +49,11 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 # Repair hold on placement parasitics inside an incremental global route, because with global-route parasitics every
 # hold buffer reroutes its nets and checks the whole grid for overflow: at a margin of 20 ps (3,194 endpoints) the
 # first pass had not ended after 30 minutes (run 14). Hold paths are mostly flop-to-flop scan links a few microns
-# long, where the estimates agree.
+# long, where the estimates agree. Setup is kept 60 ps clear on these estimates, because without that a hold buffer
+# landed on a setup-critical endpoint (setup -44.3 ps at global routing, run 14; -16.7 ps with the margin).
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 20 -setup_margin 60
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_timing.rpt
 check_placement -verbose

@@ -220,9 +220,12 @@ model are faster than the SS model's, the closest being pclk to
 Next
 ----
 
-- Hold repair at global routing should keep setup margin on placement
-  parasitics (``-setup_margin``), so that no hold buffer lands on an endpoint
-  such as ``sum_real[40]``; the remaining setup misses then go to the ECO.
+- Hold repair at global routing now keeps setup 60 ps clear on placement
+  parasitics (``-setup_margin 60``). Rerun on this run's tree database outside
+  the flow (6 threads), the global-route stage ended at setup -16.7 ps (TNS
+  -113.0 ps) and hold +11.0 ps, against -44.3 ps (TNS -352.1 ps) and +11.0 ps
+  above. It takes effect with the next rebuild, which the stitch change
+  already calls for, and has not been routed.
 - Routing is the open item that the others wait on: pass 0 leaves about 80,000
   markers, and no repair pass has run on a database of the current flow.
 - Not run here: the droute and ECO stages (both saved the routed database
