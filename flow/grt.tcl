@@ -14,6 +14,21 @@ set ::clock_tree_built 1
 read_constraints func
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# Route the clock nets at the kit's own spacing
+# The tree builder gives the nets at the top of each tree it builds (555 nets: below each clock gate, and the trunk)
+# a rule of double spacing. After repair row 3 of run 17's route, those nets carried 2,991 of the 18,257 markers on
+# 8,677 um of wire (0.34 a um, mostly spacing and shorts on M4), the other clock nets 3,286 on 46,197 um (0.07 a um),
+# and nets of the same span without the rule 20 times fewer a um than those with it. The rule is taken off here, where
+# routing starts, so that the tree stage's database and its figures stay as they were.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "flow: $ndr_nets clock nets routed without the tree builder's double spacing"
+
 # Reserve routing room by layer
 # Hold back a quarter of M2, where the cells' pins are reached, because the detailed router left 60% of its 104,589 markers there when global routing could fill the whole layer (run 08). Holding back 40% cost 50 ps of setup, since the displaced wires push the clock nets aside (run 09). M5 to M7 carry little and keep more for detailed routing.
 set_global_routing_layer_adjustment M2 0.25
@@ -54,16 +69,55 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
 estimate_parasitics -placement
 
-# Keep the scan links at the tree stage's hold margin of 15 ps
+# Keep the scan links within one clock leaf at the tree stage's hold margin of 15 ps
 # Short flop-to-flop links read alike on every estimate, and after the tree stage 4,598 scan inputs lay between 15 and
 # 20 ps of hold slack at FF, so the 20 ps margin cost about 5,900 hold buffers here (run 15: 6,872 after the tree,
-# 12,755 after this stage). The nets into the scan inputs are held while hold is repaired.
+# 12,755 after this stage). The nets into the scan inputs are held while hold is repaired. A link whose two flops hang
+# on different clock leaf nets is not held: its hold rests on the skew between two branches of the tree, which moved
+# by 16.5 ps from these estimates to extraction on the one hold miss of run 17's sign-off (lanes[3].sum_real[40] to
+# beam.beam_out[180], 1.7 ps of wire, launch leaf under the lane's sum gate, capture leaf under the register tree).
+# Nor is a link from a port (a chain's scan input), which shares no leaf: held, the link from scan_in[2] was left at
+# -6.5 ps at FF on these estimates in a first run of this rule.
+
+# The clock net of the register that launches into a scan input, through any buffers ahead of it
+proc launch_clock_net {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [[$inst getMaster] isSequential]} {
+      set clock_net [$clock getNet]
+      return [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set iterm $input
+  }
+  return ""
+}
+
 set scan_links {}
+set cross_links 0
 foreach inst [[ord::get_db_block] getInsts] {
   set scan_input [$inst findITerm SI]
-  if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
-    lappend scan_links [$scan_input getNet]
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} continue
+  set capture_clock [$inst findITerm CLK]
+  set capture_net [expr {$capture_clock eq "NULL" || [$capture_clock getNet] eq "NULL" ? "" : [[$capture_clock getNet] getName]}]
+  set launch_net [launch_clock_net $scan_input]
+  if {$launch_net eq "" || $capture_net eq "" || $launch_net ne $capture_net} {
+    incr cross_links
+    continue
   }
+  lappend scan_links [$scan_input getNet]
 }
 set scan_links [lsort -unique $scan_links]
 foreach net $scan_links {
@@ -73,9 +127,35 @@ repair_timing -hold -hold_margin 20 -setup_margin 60
 foreach net $scan_links {
   $net setDoNotTouch 0
 }
-puts "flow: [llength $scan_links] scan links kept at the tree stage's hold margin"
+puts "flow: [llength $scan_links] scan links within one clock leaf kept at the tree stage's hold margin, $cross_links between leaves or from a port repaired with the rest"
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_timing.rpt
+
+# Repair slew and capacitance once more, after setup and hold repair
+# The 35 slew misses of run 17's sign-off (one BUFx10 net of 43 loads, 0.391 ns at SS) were on run 17's global-route
+# database already, at 0.399 ns on these estimates: the first repair above had passed, and the repairs after it left
+# the net so. (scan_en free, as above)
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_final.rpt
+
+# Repair the hold misses that are left, on global-route parasitics, to a margin of 5 ps
+# Hold is repaired above on placement parasitics. In a first run of this stage the link from the port scan_in[2] to
+# detect.loader.load_vector[176], with 20 ps of wire, read -6.5 ps at FF here afterwards, the one endpoint under
+# 9.9 ps. With so few endpoints left, a repair on these parasitics reroutes little.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 5 -setup_margin 60
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_hold.rpt
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $report_dir/grt_electrical.rpt
+set electrical_misses [regexp -all -line {VIOLATED} [read [set fh [open $report_dir/grt_electrical.rpt]]][close $fh]]
+puts "flow: $electrical_misses pins over a slew, capacitance or fanout limit after global routing ($report_dir/grt_electrical.rpt)"
 check_placement -verbose
 global_connect
 check_supplies
