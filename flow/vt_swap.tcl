@@ -178,13 +178,34 @@ proc cell_slew {inst} {
   return $worst
 }
 
+# Give the worst slew at the loads of a cell's outputs, in ps, which the wire can raise well above the driver's
+proc load_slew {inst} {
+  global outputs
+  set worst 0.0
+  foreach pin [dict get $outputs $inst] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set slew [sta::pin_property $load slew_max]
+        if {$slew ne ""} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
 # Swap to RVT where setup slack is ample, in tiers of falling slack
-# A cell whose paths fall under the margin after its tier goes back to LVT and stays there. A tier that adds slew or
-# capacitance misses is taken back whole and ends the RVT pass. The 50 ps margin is kept for the step from the
-# flow's extraction to the sign-off one.
+# A cell whose paths fall under the margin after its tier goes back to LVT and stays there, and so does a cell that
+# leaves a slew over rvt_load_slew_limit at one of its loads. A tier that still adds slew or capacitance misses is
+# taken back whole and ends the RVT pass. The 50 ps margin is kept for the step from the flow's extraction to the
+# sign-off one. The load check came in after run 17, where the tier from 250 ps added 16 slew misses at loads of long
+# nets, whose drivers were under the driver limit of 250 ps, and was taken back whole; the load limit keeps 20 ps
+# under the kit's 320 ps.
 set rvt_tiers {400 250 160 110 80}
 set rvt_margin 50.0
 set rvt_slew_limit 200.0
+set rvt_load_slew_limit 300.0
 
 # Keep XOR2, XNOR2 and HAxp5 out of RVT, because their arcs in the kit's RVT FF Liberty differ from the SS ones
 # (STA-1111), and the fast scene would time those arcs with slow data
@@ -207,7 +228,8 @@ foreach tier $rvt_tiers {
   for {set round 1} {$round <= 4} {incr round} {
     set undo {}
     foreach inst $batch {
-      if {[flavour_of $inst] eq "R" && ([cell_slack $inst slack_max] < $rvt_margin || [cell_slew $inst] > $rvt_slew_limit * 1.25)} {
+      if {[flavour_of $inst] eq "R" && ([cell_slack $inst slack_max] < $rvt_margin || [cell_slew $inst] > $rvt_slew_limit * 1.25
+                                       || [load_slew $inst] > $rvt_load_slew_limit)} {
         lappend undo $inst
       }
     }
