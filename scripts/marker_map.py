@@ -536,6 +536,8 @@ def main():
     parser.add_argument("--run", default="run 14")
     parser.add_argument("--stage", default="after pass 0", help="where in the route the report was written, for the title")
     parser.add_argument("--bin", type=float, default=0.0, help="bin size in um, two router worker tiles when 0")
+    parser.add_argument("--rule-nets", default="", help="file of net names, one a line (scripts/rule_nets.tcl), "
+                        "counted as the class 'clock, tree rule' (the nets that carried the tree builder's rule)")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -792,8 +794,21 @@ def main():
     # Sort the nets named in the markers, against their share of the wire
     net_class = {}
     class_length = Counter()
+    rule_nets = set()
+    if arguments.rule_nets:
+        if not os.path.isfile(arguments.rule_nets):
+            fail(f"missing net list {arguments.rule_nets}")
+        with open(arguments.rule_nets) as handle:
+            rule_nets = {line.strip().replace("\\", "") for line in handle if line.strip()}
+        if not rule_nets:
+            fail(f"{arguments.rule_nets} names no net")
+        missing = rule_nets - {net[0] for net in layout["nets"]}
+        if missing:
+            fail(f"{len(missing)} nets of {arguments.rule_nets} are not in the layout table, such as {sorted(missing)[0]}")
     for name, sig_type, driver, loads, length in layout["nets"]:
-        if name.startswith("scan_en"):
+        if name in rule_nets:
+            kind = "clock, tree rule"
+        elif name.startswith("scan_en"):
             kind = "scan enable"
         elif sig_type == "CLOCK":
             kind = "clock"
@@ -805,7 +820,9 @@ def main():
         class_length[kind] += length
     total_length = sum(class_length.values())
     print("\nMarkers naming a net of each class (estimate; a marker between two nets counts for both)")
-    for kind in ("other signal", "scan or hold path", "clock", "scan enable", "supply"):
+    for kind in ("other signal", "scan or hold path", "clock, tree rule", "clock", "scan enable", "supply"):
+        if kind == "clock, tree rule" and not rule_nets:
+            continue
         select = np.array([any((net_class.get(name, "supply") == kind) for name in names)
                            for names in marker_sources])
         length_text = (f"{class_length[kind] / total_length * 100:5.1f}% of the signal wire"
