@@ -433,7 +433,7 @@ no chain ends on a first stage. The stitched block of run 05 has seven
 In ``func`` the scan ports carry nothing that is sampled outside, so they
 get a token budget of 100 ps that only keeps their paths timed.
 
-The standard-cell power of run 17's final database (after the threshold-voltage
+The standard-cell power of run 18's final database (after the threshold-voltage
 stage) at the three loads is below, with the testbench's activity and extracted
 parasitics. Every figure
 resting on the SRAM models is an estimate, because their Liberty views are

@@ -176,3 +176,12 @@ run 11.
      - 0
      - 18,257 after repair row 3 (54,812 after row 0); GDS: 13 of 16 sampled rule items, 426 shapes; LVS 1,969 shorts
      - 16,716
+   * - 18 clock nets at the kit's spacing, repairs ahead of routing, route to no marker; first SIGNOFF PASS
+     - 5c0c867 / df61f1d (from run 17's tree; ECO of one hold buffer)
+     - global routing, route, ECO, threshold voltage, final, GDS, ``make signoff`` in both modes
+     - +12.1 (sign-off)
+     - 0
+     - +5.9 (FF, sign-off)
+     - 0
+     - 0 after row 9 (50,709 after row 0, 13,979 after row 3); GDS: no marker of the judged rules; LVS clean
+     - 16,749

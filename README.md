@@ -6,32 +6,25 @@ successive interference cancellation in four detection lanes, and sends the equa
 a second 256-bit stream. It is one flat ASAP7 block, `nith_sic`, at 983.04 MHz with eight SRAMs, and it carries a
 512-bit beamspace bus from its west edge to its east edge through two register stages.
 
-<img src="doc/images/nith_sic_layout.png" width="560" alt="nith_sic, run 17: units, SRAMs and M4 to M7">
+<img src="doc/images/nith_sic_layout.png" width="560" alt="nith_sic, run 18: units, SRAMs and M4 to M7">
 
-The picture is the final database of run 17 (M4 to M7 over the cell regions, coloured by unit, with the eight SRAMs
-labelled). The router's marker map and the clock trees of that run are in `runs/images/`.
+The picture is the final database of run 18 (M4 to M7 over the cell regions, coloured by unit, with the eight SRAMs
+labelled). The clock trees of that run, and run 17's router marker map, are in `runs/images/`.
 
 The specification is in `doc/`: start with the Nith-SIC specification, then the chapters Interface, Arithmetic,
 Design review and Integration. Run records are in `runs/`.
 
 ## Release
 
-Release 1.0 (tag `v1.0`) is **not signed off**. Its sign-off run is run 17 (flow commit b011576, RTL frozen at
-5c0c867): one `make signoff` on an empty build folder of a new machine gave `SIGNOFF OPEN`, 23 checks passed and five
-open, each a row of `signoff/pending`:
+Release 1.1 (tag `v1.1`) is signed off: run 18 (flow commit df61f1d, RTL frozen at 5c0c867) gave `SIGNOFF PASS
+nith_sic` from `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with every stage setting at its default, and
+`runs/signoff.csv` comes from that run. The route left no router marker after row 9 of the router's schedule; DRC,
+LVS, slack in every mode and corner, slew and load, clocks and IR drop pass. The project's own checks pass except
+the cell count (row `cell-count` of `signoff/pending`): 104,198 cells, 2.08 times the original 50,000-cell estimate,
+with the check's utilization item at 51.12% against 53% +- 1 (see Deviations and run 18's record). The hand-off
+folder is `make handoff HANDOFF_RUN=18` on that build; see run 18's record for its checks.
 
-- routing: 15,605 router violations and 4,243 shorts in the sign-off check; the router ran its first pass and one
-  repair row (18,257 markers left) before the route stage's time budget stopped it;
-- drc: 13 of 16 rule items fail on the sampled windows (426 shapes, most M4 spacing and bends);
-- lvs: 1,969 shorts between nets, from the unrepaired route; no net is open;
-- slack: hold -1.5 ps at FF on one scan link (`lanes[3].sum_real[40]` to `beam_out[180]/SI`), in func and shift;
-  setup passes in every mode and corner;
-- electrical: 35 pins over the 320 ps slew limit in every mode and corner (worst 0.391 ns at SS).
-
-The project's own cell-count check fails too, as the listed miss of the original 50,000-cell estimate (row
-`cell-count`). No ECO ran on this database (`ECO_REPAIR=0`): the slack and slew misses above are what an ECO on a
-fully repaired route is for. The figures of `runs/signoff.csv` come from this run (`--record`). The release's hand-off folder is `make handoff HANDOFF_RUN=17` on that build
-(manifest at commit 95e3969, clean tree); `make check-views` and `make check-handoff` pass on it.
+Release 1.0 (tag `v1.0`, run 17) was not signed off: routing, DRC, LVS, one hold path and one net's slew were open.
 
 ## Status
 
@@ -39,61 +32,64 @@ The specification, bit-exact model, RTL, testbench and constraints are complete 
 GDS and the hand-off views. The RTL is frozen at commit 5c0c867 and the outline is fixed (die 237.654 x 149.310
 um, 35,484 um2).
 
-Run 17 built every stage from synthesis on a new machine from the committed files alone, and reproduced run 16's
-placement and clock tree to the tenth of a picosecond. The route stage now lays every net and repairs at markers in
-one router session: row 0 left 54,812 markers in 52 minutes, and repair row 3 brought them to 18,257 in 104 minutes,
-with no second start and no pin without an access point. On the extraction of that route, setup read +0.3 ps at SS
-before the threshold-voltage stage and +12.0 ps after it (the sign-off command: +5.3 ps), with 23,631 cells at RVT
-and 36 at SLVT; the idle ratio at SS is 14.4% of full load (run 14: 14.9%), short of the one-point margin that was
-aimed at.
+Run 18 is the first run signed off (`SIGNOFF PASS`). It took run 17's tree through global routing again with the
+causes that run 17's route and sign-off pointed at removed: the clock nets are routed without the tree builder's rule
+of double spacing (those 555 nets had carried 15% of run 17's markers on 1% of the wire), slew is repaired again at
+the end of global routing, and scan links between two clock leaves or from a port are repaired for hold with the
+functional paths. The route stage then left 50,709 markers after row 0 in 27 minutes (run 17: 54,812 in 52), 13,979
+after row 3 in 38 minutes (run 17: 18,257 in 104), and none after row 9, 93 minutes in all. The ECO stage put one hold
+buffer on a port's scan link and routed it again in one router pass of 13 minutes. The threshold-voltage stage now
+sends back single cells that leave a slew over 300 ps at a load, in place of whole tiers: 67,847 cells went to RVT and
+6 to SLVT, and idle power at SS is 12.5% of full load (run 17: 14.4%; estimates on typical-only SRAM models).
 
-Detailed routing is the open item that the others wait on: each repair row took up to 104 minutes on 12 threads
-(row 3), and the schedule's rows go on to row 64 until no marker is left. The markers that are left fall on clock and scan-enable nets four
-to six times as often as their wire would give (run 17's record).
+The tree is still run 17's: the clock distribution designed from the floorplan (a trunk on the upper layers to the
+unit regions) has not been built, and the registers of one pipeline part near the bottom of the tree (see Known
+weaknesses).
 
 | Target | Limit | Measured | Run and commit | State |
 |---|---|---|---|---|
-| Throughput, eight-layer PRBs back to back | at most 3,600 cycles per PRB | 2,829 cycles (`bench_prb_cycles`) | sign-off bench, run 17 (first measured at commit 2022645) | met |
-| Bit-exact output against the model | every beat | every beat of 11 runs on the RTL, and on the synthesized and globally routed netlists from four starts each | sign-off bench and gatesim (22 of 22), run 17 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, run 17 | met |
-| Line and branch coverage | 90% | 99.4% of lines, 98.1% of branches | sign-off coverage, run 17 and CI | met |
+| Throughput, eight-layer PRBs back to back | at most 3,600 cycles per PRB | 2,829 cycles (`bench_prb_cycles`) | sign-off bench, run 18 (first measured at commit 2022645) | met |
+| Bit-exact output against the model | every beat | every beat of 11 runs on the RTL, and on the synthesized and globally routed netlists from four starts each | sign-off bench and gatesim (22 of 22), run 18 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, run 18 | met |
+| Line and branch coverage | 90% | 99.4% of lines, 98.1% of branches | sign-off coverage, run 18 and CI | met |
 | Setup at SS 0.63 V 100 C after placement, scan flops, 5% OCV, 30 ps | WNS no worse than -51 ps | -2.3 ps (TNS -4 ps) | run 05, commit 8bbd65b | met |
-| Setup at SS after the clock tree, global-route parasitics | no violation | -6.3 ps (run 17) and +5.9 ps (run 15) with the wire RC fitted to extraction; the extraction of run 17's route read +0.3 ps before the threshold-voltage stage | runs 15 and 17 | missed by 6.3 ps at global route in run 17, met on extraction |
-| Hold at FF after the clock tree, global-route parasitics | no violation | +4.7 ps (run 17), with 8,018 hold buffers, 4,148 of them on scan links; the extraction read -1.5 ps | run 17 | met at global route |
-| Clock slew | at most 60 ps | 38.0 ps | run 17, sign-off | met |
-| Port-register skew | at most 50.9 ps | 45.3 ps at SS in func (run 14: 50.2) | run 17, sign-off | met, 5.6 ps to spare |
-| Slew and load | Liberty limits | 35 pins over the 320 ps slew limit in every mode and corner, worst 0.391 ns at SS and 0.410 at FF; no capacitance miss; every port has a buffer | run 17, no ECO | open |
-| Setup and hold at sign-off, every mode and corner | no violation | setup +5.3 ps at SS in func, +177.6 at TT, +247.0 at FF, shift +539.4 and more; hold +15.5 ps at SS, +5.3 at TT, -1.5 at FF on one scan link in func and shift | run 17, route after repair row 3, no ECO, commit b011576 | setup met, hold open by 1.5 ps |
-| Cell count | about 50,000 (ceiling 100,000) | 104,198 after synthesis | runs 03, 14 and 17, commit 5c0c867 | over the estimate, corrected in the specification |
-| Utilization | 53% at start | 52.9% planned, 58.5% on the final database | runs 05 and 17 | met at start |
+| Setup at SS after the clock tree, global-route parasitics | no violation | -0.2 ps (TNS -0.2 ps) with the wire RC fitted to extraction (run 17: -6.3); the extraction of run 18's route read +9.0 ps before the threshold-voltage stage | run 18, commit 6bb02eb | missed by 0.2 ps at global route, met on extraction |
+| Hold at FF after the clock tree, global-route parasitics | no violation | +9.9 ps, with 8,349 hold buffers, 4,415 of them driving a scan input (run 17: +4.7 ps, 8,018 and 4,080 by the same count); the extraction read -1.1 ps on one port's scan link, which the ECO repaired | run 18 | met at global route |
+| Clock slew | at most 60 ps | 38.0 ps | run 18, sign-off | met |
+| Port-register skew | at most 50.9 ps | 42.3 ps at SS in func (run 17: 45.3, run 14: 50.2) | run 18, sign-off | met, 8.6 ps to spare |
+| Slew and load | Liberty limits | no pin over; worst slew 0.299 ns at SS (limit 0.32), worst load 18.7 fF at FF (limit 23.0); every port has a buffer | run 18, sign-off | met |
+| Setup and hold at sign-off, every mode and corner | no violation | setup +12.1 ps at SS in func, +161.7 at TT, +233.4 at FF, shift +537.4 and more; hold +12.7 ps at SS, +10.1 at TT, +5.9 at FF in func and shift | run 18, commit df61f1d | met |
+| Cell count | about 50,000 (ceiling 100,000) | 104,198 after synthesis | runs 03, 14, 17 and 18, commit 5c0c867 | over the estimate, corrected in the specification |
+| Utilization | 53% at start | 52.9% planned; 58.6% of the core on the final database; the project check reads 51.12% from the synthesized cells left on the final database against 53% +- 1 (runs 17 and 18; 52.99% in run 14) | runs 05 and 18 | met at start; the project check's item fails (row `cell-count`) |
 | Core outline, 1.6:1 | fixed at RTL freeze | core 235.494 x 147.150 um, die 237.654 x 149.310 um (35,484 um2) | fixed at commit 6302a7d | met |
-| Scan chains | 8 chains, 0 to 6 on `clk` in equal lengths, 7 on `pclk` | 1,985 to 1,984 flops on `clk`, 144 on `pclk`; flush of every chain passes on the final database | run 17, `make scan-flush` | met |
-| SLVT share | at most 35% | 0.03% (36 cells; 23,631 RVT, the rest LVT) | final database of run 17 | met |
-| Flip-flops behind clock gates | at least 90% | 99.75% (beam stages excluded) | final database of run 17 | met |
-| No unknown control output after reset (four-state) | none | none on the final netlist | run 17 | met |
-| Static IR drop | at most 3% | 2.94% VDD, 2.69% VSS with each bump a 16 um pad on its M9 straps; estimates, SRAM power typical-only | run 17 | met |
-| Idle and partial power at SS | at most 15% and 40% of full load | 14.4% and 27.3% (TT: 6.5% and 21.6%); estimates, typical-only SRAM models | run 17, final database with extracted parasitics, after the threshold-voltage stage | met, 0.6 point to spare |
-| Detailed route | no violation | 18,257 markers after repair row 3 (54,812 after row 0); the sign-off check counts 15,605 violations and 4,243 shorts, no open | run 17 | open |
-| DRC and LVS | clean | DRC: 13 of 16 rule items fail on the sampled windows, 426 shapes (M4 spacing and bends most); LVS: 1,969 shorts, from the unrepaired route | run 17 | open |
+| Scan chains | 8 chains, 0 to 6 on `clk` in equal lengths, 7 on `pclk` | 1,985 to 1,984 flops on `clk`, 144 on `pclk`; flush of every chain passes on the final database | run 18, project checks | met |
+| SLVT share | at most 35% | 0.01% (6 cells; 67,847 RVT, 50,314 LVT) | final database of run 18 | met |
+| Flip-flops behind clock gates | at least 90% | 99.75% (beam stages excluded) | final database of run 18 | met |
+| No unknown control output after reset (four-state) | none | none on the final netlist | run 18 | met |
+| Static IR drop | at most 3% | 2.94% VDD, 2.69% VSS with each bump a 16 um pad on its M9 straps; estimates, SRAM power typical-only | run 18, sign-off | met |
+| Idle and partial power at SS | at most 15% and 40% of full load | 12.5% and 26.1% (TT: 6.4% and 21.6%; run 17: 14.4% and 27.3% at SS); estimates, typical-only SRAM models | run 18, final database with extracted parasitics, after the threshold-voltage stage | met, 2.5 points to spare |
+| Detailed route | no violation | no marker after row 9 of the router's schedule (50,709 after row 0, 13,979 after row 3); the sign-off check counts no violation, short or open | run 18 | met |
+| DRC and LVS | clean | DRC: no marker of the judged rules on the windows that the command samples; LVS: no short, open, port or well fault (no device extraction on ASAP7) | run 18, sign-off | met |
 
 ## Power
 
-Run 17's final database, after the threshold-voltage stage, with extracted parasitics and the testbench's full,
-partial and idle activity (`make project-power` in the release run, table in the specification, section Power and
-test). Standard cells without the beam stages, in mW; the limits are the specification's, judged at SS. Figures
-estimated, since the SRAM models are typical-only and the activity comes from the gate-level bench.
+Run 18's final database, after the threshold-voltage stage, with extracted parasitics and the testbench's full,
+partial and idle activity (`make project-power` in that run's `make signoff`, table in the specification, section
+Power and test). Standard cells without the beam stages, in mW; the limits are the specification's, judged at SS.
+Figures estimated, since the SRAM models are typical-only and the activity comes from the gate-level bench.
 
 | Load | SS dynamic | SS leakage | SS total | SS ratio | TT total | TT ratio | Limit |
 |---|---|---|---|---|---|---|---|
-| Full | 17.304 | 1.292 | 18.597 | 100% | 21.487 | 100% | reference |
-| Partial | 3.636 | 1.438 | 5.074 | 27.3% | 4.636 | 21.6% | at most 40% |
-| Idle | 0.993 | 1.679 | 2.672 | 14.4% | 1.400 | 6.5% | at most 15% |
+| Full | 16.890 | 0.972 | 17.862 | 100% | 21.095 | 100% | reference |
+| Partial | 3.593 | 1.073 | 4.666 | 26.1% | 4.563 | 21.6% | at most 40% |
+| Idle | 0.999 | 1.230 | 2.229 | 12.5% | 1.360 | 6.4% | at most 15% |
 
 Beside them, for a budget of the whole block: the eight SRAMs draw 35.97, 9.58 and 1.05 mW at full, partial and idle
-load (estimates, typical-only models, the same at SS and TT), and the beam stages 6.21 mW at SS and 7.63 mW at TT in
-every load; the whole block draws 60.78, 20.86 and 9.93 mW at SS. Idle leakage at SS is 1.68 of 2.67 mW, 1.64 of it in
-LVT cells: the threshold-voltage stage moved 20% of the cells to RVT and cut the idle ratio from 14.9% (run 14, all
-LVT) to 14.4%; its second RVT tier was taken back because it added slew misses.
+load (estimates, typical-only models, the same at SS and TT), and the beam stages 6.20 mW at SS and 7.64 mW at TT in
+every load; the whole block draws 60.03, 20.44 and 9.48 mW at SS. Idle leakage at SS is 1.23 of 2.23 mW, 1.12 of it
+in the 49,141 LVT cells (the flops, the clock tree and logic with little setup slack) and 0.11 in the 63,846 RVT
+cells: the threshold-voltage stage cut the idle ratio from 14.9% (run 14, all LVT) to 14.4% (run 17, one RVT tier)
+and 12.5% (run 18, five tiers).
 
 ## Deviations from the requirements
 
@@ -164,33 +160,30 @@ at one thread count: the records in `runs/` use `THREADS=8`, and from run 11 the
   pipeline still sit under different gates, and the lane-1 pair's clock paths part at the last leaf of the tree
   above the unit gates, 160 to 210 ps above the registers (run 17's record); no trunk designed from the floorplan
   has been built.
-- Idle power is dominated by leakage at SS (1.68 of 2.67 mW in run 17's idle run). The threshold-voltage stage took
-  the idle ratio from 14.9% (run 14) to 14.4% in run 17, not to the 13.6% of its trial on a copy of run 14's
-  database: on run 17 the second RVT tier (cells with 250 ps of setup slack) added 16 slew misses and was taken back,
-  and only 36 cells went to SLVT, since setup was already met. The timer's running TNS drifted
-  between swaps while WNS stayed right, so the stage reads TNS only before the first swap and after the SPEF is read
-  again. XOR2, XNOR2 and HAxp5 stay LVT, because the kit's RVT FF Liberty times them with arcs that differ from the
-  SS file's (STA-1111).
-- Detailed routing has not finished. With a quarter of M2 held back and fill placed after routing, pass 0 takes 52 to
-  76 minutes on 12 threads and leaves 54,812 to 79,567 markers, 55 to 63% on M2 and 30 to 41% of them end-of-line
-  keep-out (runs 11, 14, 15 and 17). In run 17 the first repair row took 104 minutes and left 18,257 markers; clock
-  nets appear in 30% of those on 6% of the wire and scan-enable nets in 13% on 2%, and seven of the ten densest bins
-  lie in the factor engine. Run 15's output stage, packed beside the output buffer by timing-driven placement,
-  holds 8% of the markers on 2% of the area. The
-  router's passes 1 and 2 rip up and reroute every net (about 13 minutes a tenth on 12 threads); on a database that
-  already has wires it skips them and repairs only at markers, which the droute stage uses. On a routed database the
-  router stopped on two pins without an access point (DRT-1231); the flow then clears those nets' wires and starts
-  again, which costs a pass. On glibc's malloc the router's memory grew with its thread count until it would exhaust
-  the 47 GB machine, so it runs on jemalloc (35.9 GB peak in pass 0). Holding back more of M2 costs setup through
-  clock skew, since the tree is balanced before global routing (run 09).
+- Idle power at SS is still mostly leakage (1.23 of 2.23 mW in run 18's idle run), 1.12 mW of it in LVT cells: the
+  flops, latches and clock gates keep LVT, and so does every cell on the clock network, since the tree stage balanced
+  LVT. The threshold-voltage stage sends a cell back to LVT when its paths fall under 50 ps of setup or a load of its
+  outputs passes 300 ps of slew; only 6 cells went to SLVT, since setup was already met. The timer's running TNS
+  drifted between swaps while WNS stayed right, so the stage reads TNS only before the first swap and after the SPEF
+  is read again. XOR2, XNOR2 and HAxp5 stay LVT, because the kit's RVT FF Liberty times them with arcs that differ from
+  the SS file's (STA-1111).
+- Detailed routing converged only once the clock nets lost the tree builder's rule of double spacing (run 18): with
+  it, row 0 took 52 minutes and row 3 104 and left 18,257 markers (run 17). Run 18 changed the rule and the two
+  repairs of global routing together, so no run shows the effect of each alone, and run 17 stopped before row 4, so
+  whether its route would also have fallen from there is not known. Row 0 still leaves 50,709 markers, 62% on M2 and
+  17,304 of them M2 end-of-line keep-out, and the router's rows 1 and 2 (rip-up of every net, about two hours each on
+  12 threads) are left out of the schedule. The router needs jemalloc (35.8 GB peak in run 18, 38.5 GB in the ECO's
+  pass), and on a database with wires any change reroutes the whole die once (12.6 minutes for one hold buffer in run
+  18's ECO).
 - The router and a whole sign-off run do not fit in the machine's 47 GB side by side: twice in this work the memory
   guard stopped the router while the sign-off command ran.
 - Global routing and its repair, on a tree with the same balance rounds and register arrivals, gave -19.4 ps of setup
   in run 10 and -27.9 ps in run 11, on another machine; what differs is not known.
-- The ECO stage has not repaired a routed database: in runs 12, 14 and 17 it saved the route unchanged
-  (`ECO_REPAIR=0`), so run 17's one hold miss (-1.5 ps at FF) and 35 slew misses stand. Its
-  router is bounded by `ECO_ROUTE_ITERATIONS`, since on a database with pass 0's markers the router's later passes
-  repair the whole die. Since it reads the SPEF of a separate extraction session, its repair path has not run.
+- The ECO stage repaired a routed database for the first time in run 18 (one hold buffer on the link from `scan_in[4]`,
+  -1.1 ps at FF on the extraction against +23.1 ps on global-route parasitics). Links from the scan-in ports are
+  timed against a port budget referenced to a register of the tree, and two of them moved 20 ps or more between
+  estimates and extraction (`scan_in[2]` at global routing, `scan_in[4]` at extraction); the flow's hold margins do
+  not cover such a step, so the ECO is what catches them.
 - The scan outputs left through their scan-out gate without a port buffer in run 14 (electrical). The stitch stage
   now puts the gate ahead of the stitch's buffer; run 15 was rebuilt with it, but no sign-off run has measured it.
 - The chains stitched again in clock-leaf order still cross from an earlier-clocked leaf to a later one 927 times,
@@ -211,12 +204,12 @@ at one thread count: the records in `runs/` use `THREADS=8`, and from run 11 the
   final and ECO stages now read the written SPEF for each scene.
 - The tree builder stops dividing a net's region at 15 sinks, so small gated nets whose registers lie far apart kept
   leaves of 60 um or more and missed the clock slew limit in run 12. The tree stage splits every clock net that spans
-  more than 30 um (608 buffers in run 14, where clock slew passed at 43.2 ps). Port-register skew passes with 0.7 ps
-  to spare (50.2 ps against 50.9).
-- Idle power meets its limit by 0.6 point at SS in run 17 (14.4%), an estimate on typical-only SRAM models, short of
-  the one-point margin aimed at.
-- In the release run the droute stage, with no row to run, copied the routed database with Tcl's `file copy`, which
-  keeps the source's date, so every later make call copied it again (5 s; the stages after it saw the same content and
-  did not run). The stage now dates the copy when it writes it; that change came after the release.
+  more than 30 um (608 buffers in run 14, where clock slew passed at 43.2 ps). Port-register skew passes with 8.6 ps
+  to spare in run 18 (42.3 ps against 50.9; 50.2 in run 14).
+- The project check's utilization item fails on the final database (51.12% from the synthesized cells against 53% +-
+  1, runs 17 and 18; 52.99% in run 14). It counts the synthesized instances that are still in the final database,
+  so resizing and buffering by the flow since run 15 move it; it was not named in run 17's record.
+- `scripts/project/power/power.tcl` writes `doc/power_table.rst` unless `TABLE` names another file, so a trial on
+  another database must set `TABLE` (one trial in run 18's work overwrote the table and it was restored from git).
 - The hand-off views and the integration notes' parent-level figures were last read in full on run 14; run 17's
   views were built by `make handoff` and checked by `make check-views` and `make check-handoff` (see run 17's record).
