@@ -9,21 +9,19 @@ what you need to place, connect, time and power the macro in the chip. The
 behaviour at the ports is specified in the chapter Interface, and the clocks
 and modes in the specification (section Clocks, resets and modes).
 
-The block is not signed off. The views of release 1.0 come from run 17,
-whose sign-off run ended in ``SIGNOFF OPEN`` with routing, DRC, LVS, slack
-and electrical checks open. Its detailed route has had the router's first
-pass and one repair row, with 18,257 markers left; setup passes at every
-corner (+5.3 ps at SS), hold misses by 1.5 ps at FF on one scan link, and 35
-pins exceed the slew limit. The figures of this chapter are run 17's where a
-section says so, and run 14's elsewhere. The views can be used to plan the
-floorplan, the clock tree and the power grid of the chip, but not for its
-sign-off. The open items are listed in the README (section Release) and in
-the run record Run 17.
+The block is signed off: the views of release 1.1 come from run 18, whose
+sign-off run ended in ``SIGNOFF PASS`` (routing with no violation, DRC and
+LVS clean, setup +12.1 ps at SS and hold +5.9 ps at FF in every mode, no
+slew or load miss). The project's own cell-count check fails as a listed
+miss of the original size estimate (README, section Deviations). The figures
+of this chapter are run 18's where a section says so, and run 14's
+elsewhere. Figures that rest on the SRAM models are estimates (section
+Estimates and open items).
 
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=17`` collects the views of the final database in
+``make handoff HANDOFF_RUN=18`` collects the views of the final database in
 ``build/flow/handoff`` (set ``HANDOFF_DIR`` to change the folder). It reuses
 every stage whose inputs are unchanged and writes a manifest with the size
 and SHA-256 of each file, the run, and the commit with the state of the tree.
@@ -73,27 +71,27 @@ register capturing every ``m_axis_tdata`` bit, on ``clk`` with the period and
 uncertainty of the ``func`` constraints. It fails when a pin of the LEF, the
 netlist and the Liberty is missing from another or has another direction,
 when an input is missing or cannot be read, or when a path misses. With the
-views of run 17 it gave these slacks, with ideal wires and clocks in the
+views of run 18 it gave these slacks, with ideal wires and clocks in the
 parent:
 
-.. list-table:: Parent-level slack, run 17 views (ps)
+.. list-table:: Parent-level slack, run 18 views (ps)
    :header-rows: 1
 
    * - Corner
      - ``s_axis_tdata`` setup / hold
      - ``m_axis_tdata`` setup / hold
    * - SS
-     - 643.1 / 244.4
-     - 700.5 / 160.0
+     - 567.6 / 290.0
+     - 666.3 / 178.1
    * - TT
-     - 756.3 / 173.7
-     - 799.8 / 109.2
+     - 716.0 / 199.1
+     - 776.6 / 119.8
    * - FF
-     - 818.0 / 129.4
-     - 845.4 / 75.3
+     - 794.9 / 146.5
+     - 840.3 / 81.5
 
 With an ideal clock, the timer takes the models' clock tree path (391 to
-559 ps at SS) as the block's own clock latency and takes it out of the
+559 ps at SS in run 17's models; not read out for run 18's) as the block's own clock latency and takes it out of the
 block's arcs, so the slacks hold for a parent whose clock tree is balanced to
 the block's registers. Every SRAM arc in the models rests on the kit's
 typical-only SRAM Liberty, so all model figures are estimates.
@@ -103,15 +101,15 @@ Pins
 
 Signal pins are 0.024 um wide and 0.084 um deep, on M5 on the north and
 south edges and on M4 on the west and east edges. The table was printed by
-``make check-handoff`` from the abstract of run 17, whose pins lie where run
-14's did. Positions are the pin
+``make check-handoff`` from the abstract of run 18, whose pins lie where
+runs 14 and 17 put them. Positions are the pin
 centres in um along the edge, from the west corner on the north and south
 edges and from the south corner on the west and east edges. The bits of a bus
 are not in order along the edge, so take each bit's position from the LEF.
 A rebuild of the floorplan places the pins again on the same edges and
 layers.
 
-.. list-table:: Pins by edge, run 17 abstract
+.. list-table:: Pins by edge, run 18 abstract
    :header-rows: 1
    :widths: 12 30 8 8 42
 
@@ -184,11 +182,11 @@ Clocks and resets
 ``clk`` runs at 983.04 MHz (1017.25 ps) in ``func`` and at 100 MHz in
 ``shift``. ``pclk`` runs at 100 MHz in both modes and is asynchronous to
 ``clk``. Neither clock is divided or generated inside the block. The clock
-trees of run 17 reach the registers at these mean latencies from the ports.
+trees of run 18 reach the registers at these mean latencies from the ports.
 Balance your tree so that the parent's registers that exchange data with the
 block see about the same latency.
 
-.. list-table:: Mean clock latency at the registers, run 17 sign-off (ps)
+.. list-table:: Mean clock latency at the registers, run 18 sign-off (ps)
    :header-rows: 1
 
    * - Clock
@@ -196,15 +194,15 @@ block see about the same latency.
      - TT
      - FF
    * - ``clk``
-     - 556.3
-     - 409.5
-     - 326.4
+     - 571.0
+     - 418.6
+     - 331.9
    * - ``pclk``
-     - 141.7
-     - 104.5
-     - 83.2
+     - 143.9
+     - 105.8
+     - 84.0
 
-Port registers lie within 45.3 ps of the mean on ``clk`` at SS in ``func``
+Port registers lie within 42.3 ps of the mean on ``clk`` at SS in ``func``
 (the limit is 50.9 ps).
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
@@ -353,7 +351,7 @@ straps from above.
 The block's static IR drop was analysed with its supply fed at bump sites on
 M9: a 50 um array per rail, VDD and VSS offset by 25 um in both directions,
 15 bumps a rail, each a 16 um pad feeding its rail's straps at points 2 um
-apart. At SS in ``func``, with 2 mW counted for each SRAM, run 17 gave
+apart. At SS in ``func``, with 2 mW counted for each SRAM, run 18 gave
 2.94% on VDD and 2.69% on VSS, against the specification's 3% per rail.
 These figures are estimates, because the SRAM power rests on typical-only
 models.
@@ -363,34 +361,34 @@ The block's figure counts only from its M9 straps down, with the bump sites
 held at the full supply. Whatever your bumps, package and upper grid lose
 before the block's M9 comes on top. If the chip's limit at the cells is
 also 3%, the levels above the block get only what the block leaves, 0.06% on
-VDD with run 17's figures, so the block's share must then be set lower and
+VDD with run 18's figures, so the block's share must then be set lower and
 the block closed to it. If your bumps are sparser than the 50 um
 array or land elsewhere on the straps, the block's figure does not hold, and
 the block must be analysed again with your bump map.
 
 The project's power check (``make project-power``) gave these figures on
-the final database of run 17 with its extracted parasitics, from the
+the final database of run 18 with its extracted parasitics, from the
 testbench's full, partial and idle runs:
 
-.. list-table:: Standard-cell power, run 17 (mW)
+.. list-table:: Standard-cell power, run 18 (mW)
    :header-rows: 1
 
    * - Load
      - SS
      - TT
    * - Full
-     - 18.60
-     - 21.49
+     - 17.86
+     - 21.10
    * - Partial
-     - 5.07
-     - 4.64
+     - 4.67
+     - 4.56
    * - Idle
-     - 2.67
-     - 1.40
+     - 2.23
+     - 1.36
 
 The table leaves out the SRAMs (35.97, 9.58 and 1.05 mW at full, partial and
 idle load) and the beam stages, whose power follows the neighbour's traffic
-(6.21 mW at SS with the testbench's beam activity). All
+(6.20 mW at SS with the testbench's beam activity). All
 power figures rest on typical-only SRAM models and are estimates.
 
 Routing and keep-outs
@@ -427,8 +425,7 @@ are estimates:
 - the IR drop,
 - the power.
 
-The views of run 17 come from a route that still has open routing, DRC and
-LVS items, a hold miss and slew misses, so new views will follow once the
-block is closed. The outline and the pin names are fixed. The pin positions are placed
+The views of run 18 come from the signed-off database. The outline and the
+pin names are fixed. The pin positions are placed
 again whenever the floorplan is rebuilt, within the same edge regions, so
 take them from the new abstract.

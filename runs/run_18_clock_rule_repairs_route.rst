@@ -404,6 +404,33 @@ router left no marker.
    :width: 640
    :alt: run 18, clk and pclk trees by level from the port
 
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=18`` built the folder from the final database
+(views 140 s a corner, each mode's SDC about 210 s); its manifest was written
+again on the landing commit with a clean tree. ``make check-views`` passed
+(806 clock-to-output arcs, smallest margin at ``pclk`` to ``apb_prdata[5]``:
+252.2 ps slow, 136.6 ps fast). ``make check-handoff`` passed at every corner:
+the LEF, netlist and Liberty agree on 1,645 signal pins, the pins lie where
+run 17's did, and a parent with registers on both streams met timing.
+
+.. list-table:: Parent-level slack through the views (ps)
+   :header-rows: 1
+
+   * - Corner
+     - ``s_axis_tdata`` setup / hold
+     - ``m_axis_tdata`` setup / hold
+   * - SS
+     - 567.6 / 290.0
+     - 666.3 / 178.1
+   * - TT
+     - 716.0 / 199.1
+     - 776.6 / 119.8
+   * - FF
+     - 794.9 / 146.5
+     - 840.3 / 81.5
+
 What was not run
 ----------------
 
@@ -411,4 +438,5 @@ The tree stage and everything before it are run 17's, so item 1 of the
 closure plan (a trunk designed from the floorplan) has not changed the tree,
 and insertion delay and skew are run 17's. No run separates the effect of
 the clock rule from that of the two repairs on the router; the repairs added
-about 330 cells. The hand-off views were not built from this run.
+about 330 cells. The utilization item of the cell-count check had no
+attempt.

@@ -22,7 +22,8 @@ nith_sic` from `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with every stage
 LVS, slack in every mode and corner, slew and load, clocks and IR drop pass. The project's own checks pass except
 the cell count (row `cell-count` of `signoff/pending`): 104,198 cells, 2.08 times the original 50,000-cell estimate,
 with the check's utilization item at 51.12% against 53% +- 1 (see Deviations and run 18's record). The hand-off
-folder is `make handoff HANDOFF_RUN=18` on that build; see run 18's record for its checks.
+folder is `make handoff HANDOFF_RUN=18` on that build; `make check-views` and `make check-handoff` pass on it at SS,
+TT and FF (run 18's record).
 
 Release 1.0 (tag `v1.0`, run 17) was not signed off: routing, DRC, LVS, one hold path and one net's slew were open.
 
@@ -211,5 +212,5 @@ at one thread count: the records in `runs/` use `THREADS=8`, and from run 11 the
   so resizing and buffering by the flow since run 15 move it; it was not named in run 17's record.
 - `scripts/project/power/power.tcl` writes `doc/power_table.rst` unless `TABLE` names another file, so a trial on
   another database must set `TABLE` (one trial in run 18's work overwrote the table and it was restored from git).
-- The hand-off views and the integration notes' parent-level figures were last read in full on run 14; run 17's
-  views were built by `make handoff` and checked by `make check-views` and `make check-handoff` (see run 17's record).
+- The integration notes carry run 18's figures where a section says so; the SDC read-back figure, the abstract's
+  obstruction cover and the scan-chain figures there are still run 14's.
