@@ -21,7 +21,10 @@ nith_sic` from `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with every stage
 `runs/signoff.csv` comes from that run. The route left no router marker after row 9 of the router's schedule; DRC,
 LVS, slack in every mode and corner, slew and load, clocks and IR drop pass. The project's own checks pass except
 the cell count (row `cell-count` of `signoff/pending`): 104,198 cells, 2.08 times the original 50,000-cell estimate,
-with the check's utilization item at 51.12% against 53% +- 1 (see Deviations and run 18's record). The hand-off
+with the check's utilization item at 51.12% against 53% +- 1 (see Deviations, Known weaknesses and run 18's record).
+The first `make signoff` on run 18 failed only on five rows of `signoff/pending` under which nothing failed any
+more; they were removed (commit df61f1d), and the second, on the same build with every stage current, gave the pass.
+The tag is on commit 346bbf4, whose hand-off manifest is clean. The hand-off
 folder is `make handoff HANDOFF_RUN=18` on that build; `make check-views` and `make check-handoff` pass on it at SS,
 TT and FF (run 18's record).
 
