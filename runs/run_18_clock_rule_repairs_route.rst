@@ -1,5 +1,5 @@
-Run 18: clock nets at the kit's spacing, repairs ahead of routing, and the route again
-==================================================================================
+Run 18: clock nets at the kit's spacing, repairs ahead of routing, a clean route and SIGNOFF PASS
+=================================================================================================
 
 Run 17's route and sign-off pointed at three causes that lie ahead of the
 router. The clock nets that the tree builder gives a rule of double spacing
