@@ -393,7 +393,11 @@ cells, 2.08 times the estimate; its utilization item fails too, at 51.12%
 from the synthesized cells on the final database against 53% +- 1. That
 item read the same on run 17's threshold-voltage database (checked with the
 same script after this run) and 52.99% in run 14; run 17's record did not
-name it. Both stand in the ``cell-count`` row.
+name it. Counted by instance name on this run's final database afterwards,
+8,544 of the synthesized netlist's buffers (627 um2, 1.8 points of the
+core) are no longer there, and resizing (mostly the scan swap) added
+1,036 um2 to the synthesized cells that are; the item counts the missing
+buffers as lost area. Both stand in the ``cell-count`` row.
 
 Pictures: the README's layout picture is now this run's final database
 (``flow/readme_image.py layout``), and the clock trees by level are

@@ -211,8 +211,11 @@ at one thread count: the records in `runs/` use `THREADS=8`, and from run 11 the
   more than 30 um (608 buffers in run 14, where clock slew passed at 43.2 ps). Port-register skew passes with 8.6 ps
   to spare in run 18 (42.3 ps against 50.9; 50.2 in run 14).
 - The project check's utilization item fails on the final database (51.12% from the synthesized cells against 53% +-
-  1, runs 17 and 18; 52.99% in run 14). It counts the synthesized instances that are still in the final database,
-  so resizing and buffering by the flow since run 15 move it; it was not named in run 17's record.
+  1, runs 17 and 18; 52.99% in run 14). It counts the synthesized instances that are still in the final database:
+  in run 18, 8,544 of the synthesized netlist's buffers (627 um2, 1.8 points of the core) are gone from it, and
+  resizing, mostly the scan swap, added 1,036 um2 to the rest (a count by instance name after run 18). It was not
+  named in run 17's record; the item would need to judge the starting utilization where it is defined, which has not
+  been done.
 - `scripts/project/power/power.tcl` writes `doc/power_table.rst` unless `TABLE` names another file, so a trial on
   another database must set `TABLE` (one trial in run 18's work overwrote the table and it was restored from git).
 - The integration notes carry run 18's figures where a section says so; the SDC read-back figure, the abstract's
