@@ -118,7 +118,13 @@ while {[llength $pending] > 0} {
           lappend pending [$output getNet]
         }
       }
-    } elseif {[[$iterm getMTerm] getName] ni {SI}} {
+    } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    } elseif {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      # A chain that ends in the beam pipe reaches its scan output through the scan enable's gate, held low outside shift
+      continue
+    } else {
+      puts "power: [$inst getName] ([[$inst getMaster] getName]) pin [[$iterm getMTerm] getName] loads beam net [$net getName]"
       incr beam_escapes
     }
   }
