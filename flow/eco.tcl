@@ -61,6 +61,124 @@ proc net_signatures {} {
   return $signatures
 }
 
+# The pins whose slew on the extracted parasitics is above a share of their limit
+# The limit is the Liberty's (320 ps on the kit's inputs); a design-wide max transition at the share makes the timer
+# list the pins that come near it, and is set back to the Liberty's after.
+proc slew_pins_over {share} {
+  set_max_transition [expr {$share * 320.0}] [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 1
+  set log [utl::teeStringEnd]
+  set_max_transition 320.0 [current_design]
+  set pins {}
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: cannot read the slew line '$line'"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# Size up the cells that drive pins over a share of their slew limit, on the extracted parasitics
+# repair_design reads no extracted parasitics here (EST-0027, it falls back to wire load models): in run 19 it found 2
+# of the 22 pins over their limit. Sign-off then read 357 ps at SS on the loads of two placement buffers (BUFx6f on 80
+# and 82 loads) that the placement estimate put at 200 ps. The wire's resistance and capacitance stay those of the
+# extraction while the driver grows, so each round is timed again without a new extraction. Flops, clock gates and
+# drivers that are already the strongest cell of their function that the resizer may use are listed and left; a
+# driver's own input grows, so its driver may come up in the next round.
+set slew_driver_share 0.85
+set slew_driver_rounds 4
+
+# The drive strength in a cell name's x field, as a number: x1p5 is 1.5, xp67 is 0.67, x6f is 6
+proc drive_strength {drive} {
+  set number [string map {p .} [string trimright $drive f]]
+  if {[string index $number 0] eq "."} {
+    set number "0$number"
+  }
+  return $number
+}
+
+# The next stronger cell of the same function and flavour that the resizer may use, or "" for none
+proc next_stronger {master} {
+  global resizer_dont_use
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)_ASAP7_75t_(L|R|SL)$} $master -> function drive flavour]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${function}x(\[0-9p\]+f?)_ASAP7_75t_$flavour\$" $name -> other]} continue
+    set barred 0
+    foreach pattern $resizer_dont_use {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {$barred || [drive_strength $other] <= [drive_strength $drive]} continue
+    if {$best eq "" || [drive_strength $other] < [drive_strength $best]} {
+      set best $other
+    }
+  }
+  return [expr {$best eq "" ? "" : "${function}x${best}_ASAP7_75t_$flavour"}]
+}
+
+proc upsize_slew_drivers {} {
+  global slew_driver_share slew_driver_rounds
+  set resized 0
+  for {set round 1} {$round <= $slew_driver_rounds} {incr round} {
+    set pins [slew_pins_over $slew_driver_share]
+    set drivers [dict create]
+    foreach name $pins {
+      # A port where no pin has the name
+      set pattern $name
+      set pin [get_pins -quiet $pattern]
+      if {[llength $pin] == 1} {
+        set net [get_nets -of_objects $pin]
+      } elseif {[llength [get_ports -quiet $pattern]] == 1} {
+        set net [get_nets -quiet $pattern]
+      } else {
+        error "eco: the slew report's pin $name matches no single pin or port"
+      }
+      if {[llength $net] != 1} {
+        error "eco: no single net found at the slew report's pin $name"
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $inst] $inst
+      }
+    }
+    puts "flow: eco: slew round $round: [llength $pins] pins over [expr {round($slew_driver_share * 100)}]% of their limit, [dict size $drivers] drivers"
+    if {[dict size $drivers] == 0} break
+    set changed 0
+    dict for {name inst} $drivers {
+      set master [get_property $inst ref_name]
+      # Clock gates and the clock tree's cells are sized by the clock plan, and flops keep their scan twins
+      if {[regexp {^(ICG|DFF|SDF|DHL|DLL)} $master]} {
+        puts "flow: eco: slew driver $name is a $master, left"
+        continue
+      }
+      set next [next_stronger $master]
+      if {$next eq ""} {
+        puts "flow: eco: slew driver $name is a $master, the strongest of its kind that may be used, left"
+        continue
+      }
+      # The first library's cell: the scenes' libraries hold the same names, and the instance takes the master
+      set target [lindex [get_lib_cells -quiet */$next] 0]
+      if {$target eq "" || ![replace_cell $inst $target]} {
+        error "eco: cannot size $name from $master to $next"
+      }
+      incr changed
+    }
+    incr resized $changed
+    if {$changed == 0} break
+  }
+  set left [slew_pins_over 1.0]
+  puts "flow: eco: $resized driver sizes raised, [llength $left] pins over their slew limit after: [lrange $left 0 19]"
+  return $resized
+}
+
 # With ECO_REPAIR=0 the routed database is kept as it is, untimed here, and the threshold-voltage stage times it
 if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "0"} {
   puts "flow: eco: repair turned off (ECO_REPAIR=0), the routed database is kept as it is"
@@ -80,7 +198,10 @@ puts "flow: eco routed: $slew_misses pins over their slew limit, $cap_misses ove
 set ungated [ungated_scan_outputs]
 puts "flow: eco: [llength $ungated] scan outputs to gate"
 
-if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0 && [llength $ungated] == 0} {
+set near_slew [llength [slew_pins_over $slew_driver_share]]
+puts "flow: eco routed: $near_slew pins over [expr {round($slew_driver_share * 100)}]% of their slew limit"
+
+if {$setup >= 0 && $hold >= 0 && $near_slew == 0 && $cap_misses == 0 && [llength $ungated] == 0} {
   puts "flow: eco: nothing misses, the routed database is kept"
   save_stage eco
   exit
@@ -96,6 +217,7 @@ set cells_before [llength [$block getInsts]]
 # Repair on the extracted parasitics: setup first, then hold with the kit's hold buffers and the 5 ps margin of global routing
 set_dont_use [get_lib_cells $resizer_dont_use]
 global_route -start_incremental
+upsize_slew_drivers
 # The gates on the scan outputs, inside the incremental global route so that their nets get guides
 gate_scan_outputs $ungated
 # Slew and load first: on run 12's database the scan enable's second level of buffers saw 0.8 to 1.0 ns at SS; in a

@@ -223,8 +223,40 @@ since (flow commits 2376594 and the one after it), run at the tree stage only:
   ECO's repair left at 22 pins over and the threshold-voltage swaps took to
   34. No fix has been made for them.
 
-The power check stopped after "1 pins outside the beam pipe load its nets",
-so no power figure, and no clock-network line, exists for this run.
+The power check stopped after "1 pins outside the beam pipe load its nets".
+That pin is the A input of ``scan_out_gate_0``, the scan-out gate of a chain
+that now ends on a beam register (``beam.west_stage[395]``). The check counts
+that gate's input as a scan load since, like SI, and was run again on this
+run's final database (``make project-power``, after the record, with its own
+extraction of that database):
+
+.. list-table:: Standard-cell power without the beam stages at SS (mW), run 19's final database
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - Run 18
+     - Clock network within it
+     - Share
+   * - Full
+     - 17.193
+     - 17.862
+     - 4.721
+     - 27.5%
+   * - Partial
+     - 4.567 (26.6% of full)
+     - 26.1% of full
+     - 1.966
+     - 43.1%
+   * - Idle
+     - 2.198 (12.8% of full)
+     - 2.229
+     - 1.149
+     - 52.3%
+
+The clock network is 3,224 cells (2,462 buffers, 754 clock gates) on 3,212
+nets. Both power targets are met on this database, which did not sign off;
+the SRAMs' power, and so the block's, is an estimate from typical-only models.
 
 Before and after
 ----------------
@@ -268,9 +300,12 @@ Before and after
    * - DRC, judged rules
      - clean
      - 134 markers of M6.W.3 and M7.W.3 (fails)
-   * - Parasitics, IR, power
+   * - Parasitics, IR, sign-off power
      - pass, 2.94%, idle 12.5% and partial 26.1%
      - fail, not run, not run
+   * - Project power at SS, idle / full (mW)
+     - 2.229 / 17.862
+     - 2.198 / 17.193 (rerun after the record)
    * - Cell area (um2)
      - 16,749
      - 16,607
@@ -286,8 +321,8 @@ Not done
   one group of 9 registers lies 136.8 ps from the mean, the lane-1 pair
   shares 5 of 9 levels, and the hold buffers rose to 8,978 against at most
   4,000. This is one routed attempt; no target has had three.
-- No power figure was made, so the idle and full-load targets and the clock
-  network's line are open.
+- The power figures above come from a rerun of the corrected power check on
+  this run's final database, not from the recorded ``make signoff``.
 - The fixes above have run at the tree stage only.
 - The hand-off folder, views and pictures were not made from this run, which
   did not sign off. Release 1.1 (run 18) stays the release.
