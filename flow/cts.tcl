@@ -298,11 +298,25 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup, then hold at both corners
-# Hold is repaired to 15 ps, because routing and flat timing at the top each take a few picoseconds from it.
+# Hold is repaired to 15 ps, because routing and flat timing at the top each take a few picoseconds from it. Scan
+# links within one clock leaf (flow/scan_links.tcl) are held during that repair and repaired to 5 ps after it: their
+# launch and capture share the whole clock path, so neither the tree's routing nor the clock's arrival at the top
+# moves their hold, and the ECO repairs every endpoint to 5 ps again on the extraction. Run 19 left 4,000 hold
+# buffers on scan inputs after this stage with the 15 ps margin on every link.
 repair_timing -setup -setup_margin 0
 # Free the kit's hold buffers for hold repair, which the dont-use list bars along with every other xp cell
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+source flow/scan_links.tcl
+lassign [same_leaf_scan_links] scan_links cross_links
+foreach net $scan_links {
+  $net setDoNotTouch 1
+}
 repair_timing -hold -hold_margin 15
+foreach net $scan_links {
+  $net setDoNotTouch 0
+}
+repair_timing -hold -hold_margin $scan_link_hold_margin
+puts "flow: [llength $scan_links] scan links within one clock leaf repaired to $scan_link_hold_margin ps of hold, $cross_links between leaves or from a port to 15 ps"
 
 # Legalize, without optimize_mirroring
 # The installed OpenROAD's optimize_mirroring visits nets of equal HPWL in heap-address order, so three runs of this

@@ -82,7 +82,7 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
 estimate_parasitics -placement
 
-# Keep the scan links within one clock leaf at the tree stage's hold margin of 15 ps
+# Keep the scan links within one clock leaf at the tree stage's hold margin for them
 # Short flop-to-flop links read alike on every estimate, and after the tree stage 4,598 scan inputs lay between 15 and
 # 20 ps of hold slack at FF, so the 20 ps margin cost about 5,900 hold buffers here (run 15: 6,872 after the tree,
 # 12,755 after this stage). The nets into the scan inputs are held while hold is repaired. A link whose two flops hang
@@ -92,47 +92,8 @@ estimate_parasitics -placement
 # Nor is a link from a port (a chain's scan input), which shares no leaf: held, the link from scan_in[2] was left at
 # -6.5 ps at FF on these estimates in a first run of this rule.
 
-# The clock net of the register that launches into a scan input, through any buffers ahead of it
-proc launch_clock_net {iterm} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set clock [$inst findITerm CLK]
-    if {$clock ne "NULL" && [[$inst getMaster] isSequential]} {
-      set clock_net [$clock getNet]
-      return [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set iterm $input
-  }
-  return ""
-}
-
-set scan_links {}
-set cross_links 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set scan_input [$inst findITerm SI]
-  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} continue
-  set capture_clock [$inst findITerm CLK]
-  set capture_net [expr {$capture_clock eq "NULL" || [$capture_clock getNet] eq "NULL" ? "" : [[$capture_clock getNet] getName]}]
-  set launch_net [launch_clock_net $scan_input]
-  if {$launch_net eq "" || $capture_net eq "" || $launch_net ne $capture_net} {
-    incr cross_links
-    continue
-  }
-  lappend scan_links [$scan_input getNet]
-}
-set scan_links [lsort -unique $scan_links]
+source flow/scan_links.tcl
+lassign [same_leaf_scan_links] scan_links cross_links
 foreach net $scan_links {
   $net setDoNotTouch 1
 }
@@ -140,7 +101,7 @@ repair_timing -hold -hold_margin 20 -setup_margin 60
 foreach net $scan_links {
   $net setDoNotTouch 0
 }
-puts "flow: [llength $scan_links] scan links within one clock leaf kept at the tree stage's hold margin, $cross_links between leaves or from a port repaired with the rest"
+puts "flow: [llength $scan_links] scan links within one clock leaf kept at the tree stage's hold margin ($scan_link_hold_margin ps), $cross_links between leaves or from a port repaired with the rest"
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_timing.rpt
 
