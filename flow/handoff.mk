@@ -65,3 +65,12 @@ check-handoff:
 	done; \
 	echo "check-handoff: $$failed of $(words $(HANDOFF_CHECK_CORNERS)) corners failed"; \
 	test $$failed -eq 0
+
+# Read the hand-off's func constraints back on the final database at SS, without the sign-off command's procedures
+.PHONY: sdc-readback abstract-cover
+sdc-readback:
+	HANDOFF_DIR=$(HANDOFF_DIR) MODE=func $(OPENROAD) scripts/sdc_readback.tcl
+
+# Share of the outline that the abstract's obstructions cover, by layer
+abstract-cover:
+	$(PYTHON_EXE) scripts/abstract_cover.py $(HANDOFF_DIR)/$(DESIGN).lef --macro $(DESIGN)
