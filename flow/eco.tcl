@@ -65,11 +65,13 @@ proc net_signatures {} {
 # The limit is the Liberty's (320 ps on the kit's inputs); a design-wide max transition at the share makes the timer
 # list the pins that come near it, and is set back to the Liberty's after.
 proc slew_pins_over {share} {
+  global report_dir
   set_max_transition [expr {$share * 320.0}] [current_design]
-  utl::teeStringBegin
-  report_check_types -max_slew -violators -digits 1
-  set log [utl::teeStringEnd]
+  set path $report_dir/eco_slew_[expr {round($share * 100)}].rpt
+  report_check_types -max_slew -violators -digits 1 > $path
   set_max_transition 320.0 [current_design]
+  set log [read [set file [open $path]]]
+  close $file
   set pins {}
   foreach line [split $log "\n"] {
     if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
