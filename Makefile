@@ -178,10 +178,12 @@ $(BUILD)/droute/$(DESIGN).odb: $(STAMPS)/droute
 
 # The routed database is extracted in a session of its own, which never saves it, because extract_parasitics drops
 # the router's patches. ECO_REPAIR=0 does not time, so it skips the extraction.
+# The ECO runs on glibc's malloc, not the router's jemalloc: with jemalloc it stopped with signal 11 (or 6) on run 20's
+# routed database each time, on 12 threads, on 4 and with the sizing on one thread, right after its second slew list,
+# where the same session on glibc passed on 4 and on 12 threads.
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
-	@test -f $(ROUTE_MALLOC) || { echo "flow: $(ROUTE_MALLOC) not found: apt-get install libjemalloc2"; exit 1; }
 	$(if $(filter 0,$(ECO_REPAIR)),,$(call stage,eco-extract,EXTRACT_STAGE=droute $(OPENROAD) flow/extract.tcl))
-	$(call stage,eco,ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(ROUTE_THREADS) LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/eco.tcl)
+	$(call stage,eco,ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/eco.tcl)
 
 # Swap logic cells to RVT or SLVT on the extraction of the ECO database
 $(BUILD)/vt/$(DESIGN).odb: $(STAMPS)/vt

@@ -219,11 +219,7 @@ set cells_before [llength [$block getInsts]]
 # Repair on the extracted parasitics: setup first, then hold with the kit's hold buffers and the 5 ps margin of global routing
 set_dont_use [get_lib_cells $resizer_dont_use]
 global_route -start_incremental
-# On one thread: with the incremental global route open, run 20's ECO stopped twice with signal 11 on 12 threads just
-# after its second slew list, where a session on 8 threads without the router's allocator passed
-set_thread_count 1
 upsize_slew_drivers
-set_thread_count $threads
 # The gates on the scan outputs, inside the incremental global route so that their nets get guides
 gate_scan_outputs $ungated
 # Slew and load first: on run 12's database the scan enable's second level of buffers saw 0.8 to 1.0 ns at SS; in a
