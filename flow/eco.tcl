@@ -219,7 +219,6 @@ set cells_before [llength [$block getInsts]]
 # Repair on the extracted parasitics: setup first, then hold with the kit's hold buffers and the 5 ps margin of global routing
 set_dont_use [get_lib_cells $resizer_dont_use]
 global_route -start_incremental
-upsize_slew_drivers
 # The gates on the scan outputs, inside the incremental global route so that their nets get guides
 gate_scan_outputs $ungated
 # Slew and load first: on run 12's database the scan enable's second level of buffers saw 0.8 to 1.0 ns at SS; in a
@@ -235,6 +234,9 @@ if {$setup < 0} {
 }
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
+# Slew drivers last: sized ahead of the repairs in run 20, the setup repair's first pass stopped on RSZ-0074 (no tree
+# from the global routes for a hold buffer's net), where run 19's repairs in this order had run through
+upsize_slew_drivers
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_eco.rpt
