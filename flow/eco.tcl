@@ -223,12 +223,13 @@ global_route -start_incremental
 gate_scan_outputs $ungated
 # Slew and load first: on run 12's database the scan enable's second level of buffers saw 0.8 to 1.0 ns at SS; in a
 # trial there, repair_design on the extracted parasitics took the 214 pins over their slew limit to 4 (47 buffers)
-if {$slew_misses > 0 || $cap_misses > 0} {
-  # scan_en free, as in flow/place.tcl
-  unset_case_analysis [get_ports scan_en]
-  repair_design
-  set_case_analysis 0 [get_ports scan_en]
-}
+# It runs whether or not a pin misses: run 19's ECO ran it first (22 pins over) and its repairs then timed changed nets
+# on wire load models (EST-0027), while run 20's, with no pin over and no repair_design, stopped in the setup repair's
+# first pass on RSZ-0074 (no tree from the global routes for a hold buffer's net).
+# scan_en free, as in flow/place.tcl
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 if {$setup < 0} {
   repair_timing -setup -setup_margin 0
 }
