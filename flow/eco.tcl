@@ -223,15 +223,16 @@ global_route -start_incremental
 gate_scan_outputs $ungated
 # Slew and load first: on run 12's database the scan enable's second level of buffers saw 0.8 to 1.0 ns at SS; in a
 # trial there, repair_design on the extracted parasitics took the 214 pins over their slew limit to 4 (47 buffers)
-# It runs whether or not a pin misses: run 19's ECO ran it first (22 pins over) and its repairs then timed changed nets
-# on wire load models (EST-0027), while run 20's, with no pin over and no repair_design, stopped in the setup repair's
-# first pass on RSZ-0074 (no tree from the global routes for a hold buffer's net).
+# It runs whether or not a pin misses, as in run 19's ECO (22 pins over).
 # scan_en free, as in flow/place.tcl
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+# Setup by sizing and pin swaps only: on run 20's routed database the buffering moves stopped on RSZ-0074 (no tree
+# from the global routes for a hold buffer's net, found route to 1 pins of 3); run 19's ECO met setup by resizing 5
+# cells
 if {$setup < 0} {
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
 }
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
