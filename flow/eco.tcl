@@ -228,11 +228,11 @@ gate_scan_outputs $ungated
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-# Setup by sizing and pin swaps only: on run 20's routed database the buffering moves stopped on RSZ-0074 (no tree
-# from the global routes for a hold buffer's net, found route to 1 pins of 3); run 19's ECO met setup by resizing 5
-# cells
+# Setup by sizing and pin swaps only: on run 20's routed database the setup repair stopped on RSZ-0074 in its first
+# pass (no tree from the global routes for the net of hold buffer hold21391, found route to 1 pins of 3), with and
+# without buffering and cloning; run 19's ECO met setup by resizing 5 cells
 if {$setup < 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 5
