@@ -194,6 +194,15 @@ run 11.
      - 0
      - 0 after row 18 (51,911 after row 0, 15,841 after row 3); 134 markers of M6.W.3 and M7.W.3 on the trunk; LVS clean
      - 16,607
+   * - 20 planned clk with run 19's fixes, same-leaf scan hold, slew-driver sizing; SIGNOFF FAIL (clock slew, signal slew open)
+     - 5c0c867 / 7126637 to the route, 10cce08 from the ECO (fresh clone)
+     - every stage to GDS, ``make signoff`` in both modes
+     - +16.4 (sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - 0
+     - 0 after row 9 (50,077 after row 0, 14,744 after row 3); DRC and LVS clean
+     - 16,343
 
 Release figures
 ---------------

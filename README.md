@@ -51,8 +51,9 @@ pass. The tag is on commit 346bbf4, whose hand-off manifest is clean. The hand-o
 `make handoff HANDOFF_RUN=18` on that build, and `make check-views` and `make check-handoff` pass on it at SS, TT and
 FF (run 18's record).
 
-Run 19 was to be release 1.2 with the planned clock distribution. It gave `SIGNOFF FAIL` (run 19's record), so
-release 1.1 stays the release and builds from its tag.
+Runs 19 and 20 were to be release 1.2 with the planned clock distribution. Neither signed off (their records):
+run 20, from a fresh clone, passed slack, LVS, parasitics, power, IR and the project checks, but left 18 pins 5.5 ps
+over the slew limit at FF on one BUFx24 net of 92 loads, so release 1.1 stays the release and builds from its tag.
 
 Release 1.0 (tag `v1.0`, run 17) was not signed off: routing, DRC, LVS, one hold path and one net's slew were open.
 
@@ -111,14 +112,19 @@ These are weak or not yet measured. Runs, section Open weaknesses, gives each wi
 - The scaled inverse saturates on badly conditioned Grams at high SNR (design review R15).
 - The SIC loop's symbol reaches the lanes exactly at the end of the 14-cycle window.
 - Release 1.1's clock tree is the builder's. The planned distribution (specification, section Clocking) was routed
-  in run 19 and did not sign off: bare-bracket clone names, a double-width trunk that M6.W.3 and M7.W.3 forbid, clock
-  slew of 151 ps under ICGx1 and BUFx2 on register groups, and 34 signal-slew pins. The flow carries a fix for the first
-  three, run at the tree stage only. Its extracted mean insertion was 313.9 ps (574.6 in run 18), its spread from 5
-  to 95% 51.0 ps against a target of 40, and its 8,978 hold buffers did not fall (run 19's record).
+  in runs 19 and 20. In run 20 its extracted mean insertion was 315.2 ps (574.6 in run 18), every register group lay
+  within 36.9 ps of the mean, but the spread from 5 to 95% was 42.4 ps against 40, the lane-1 pair shared 6 of 9
+  levels against 7, and 6,420 hold buffers stood after global routing against at most 4,000 (run 19: 8,978). Nearly
+  all of them sit on paths whose capture clock is 30 ps or more later than the launch clock at FF, where the tree
+  balanced at SS spreads again (run 20's record). Idle power at SS was 2.250 mW against run 18's 2.229 (run 19:
+  2.198). Each of these targets has had two routed attempts.
+- The ECO's detailed sizing cannot reach a net whose driver is already a BUFx24: run 20 signed off with 18 pins over
+  the slew limit on one such net of 92 loads. The ECO runs on glibc's malloc, since it stopped with signal 11 on the
+  router's jemalloc, and repairs setup by sizing only, since its buffer moves stopped on RSZ-0074 on one net.
 - Idle power at SS is mostly leakage of LVT cells.
 - The router needs up to 38.5 GB and skips its rows 1 and 2.
 - Scan chains cross from earlier- to later-clocked leaves with no lockup latch.
 - Hold on the scan-in links can step past the flow's margins at extraction, and only the ECO catches it.
 - The hand-off Liberty covers the func mode only, and no top level has read the LEF abstract.
 - The cell-count check with the corrected planned size passed in run 19's `make signoff` (104,198 cells, 52.89%).
-- `signoff/pending` lists run 19's sign-off failures, each with its figure and the fix carried since.
+- `signoff/pending` lists run 20's open sign-off items and the rows that run 20 no longer needed are gone.
