@@ -414,7 +414,6 @@ proc build_branches {net name} {
 set branch_masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set branch_spans {30.0 60.0 120.0 240.0}
 set branch_sizes {24 8 8 8}
-set direct_loads 6
 set gate_masters [list {} ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L]
 # The copies of the root gate hang on their taps directly.
 set branch_nets {}
@@ -438,8 +437,10 @@ foreach net $branch_nets {
   set driver [[$net getFirstOutput] getInst]
   if {$depth > 0 && [is_clock_gate $driver]} {
     $driver swapMaster [[ord::get_db] findMaster [lindex $gate_masters $depth]]
-  } elseif {[is_clock_gate $driver] && [llength [clock_loads $net]] > $direct_loads} {
-    # An ICGx1 on 22 registers gave 151 ps of clock slew at TT in run 19, against the limit of 60
+  } elseif {[is_clock_gate $driver]} {
+    # A gate that drives its registers directly is an ICGx3: an ICGx1 on 22 registers gave 151 ps of clock slew at TT
+    # in run 19, and on at most 6 registers up to 50 um apart still 92.7 ps in run 20, against the limit of 60. The
+    # kit's ICGx2 has the output tables of the ICGx1, and every size has the same 2.27 fF clock input.
     $driver swapMaster [[ord::get_db] findMaster [lindex $gate_masters 1]]
   }
   lappend levels $depth
