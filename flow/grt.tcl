@@ -56,6 +56,11 @@ global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 # Repair slew and capacitance with global route parasitics, then reroute what moved
 # Placement parasitics read setup 60 ps better than global route did in run 06, so timing is repaired again here.
 set_dont_use [get_lib_cells $resizer_dont_use]
+# Split every signal net of more than 64 loads, in this and the later repairs of this stage
+# Run 20's sign-off read 325.5 ps at FF, over the 320 ps limit, at 18 loads of a placement buffer on 92 loads, which
+# global-route parasitics put at 238 ps behind a BUFx10; the ECO had raised it to a BUFx24, the strongest buffer, on
+# the extraction. 42 nets had more than 64 loads in run 20's global-route and final databases.
+set_max_fanout 64 [current_design]
 # (scan_en free, as in flow/place.tcl)
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
