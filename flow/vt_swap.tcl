@@ -198,12 +198,16 @@ proc load_slew {inst} {
 # Swap to RVT where setup slack is ample, in tiers of falling slack
 # A cell whose paths fall under the margin after its tier goes back to LVT and stays there, and so does a cell that
 # leaves a slew over rvt_load_slew_limit at one of its loads. A tier that still adds slew or capacitance misses is
-# taken back whole and ends the RVT pass. The 50 ps margin is kept for the step from the flow's extraction to the
-# sign-off one. The load check came in after run 17, where the tier from 250 ps added 16 slew misses at loads of long
-# nets, whose drivers were under the driver limit of 250 ps, and was taken back whole; the load limit keeps 20 ps
-# under the kit's 320 ps.
-set rvt_tiers {400 250 160 110 80}
-set rvt_margin 50.0
+# taken back whole and ends the RVT pass. The load check came in after run 17, where the tier from 250 ps added 16
+# slew misses at loads of long nets, whose drivers were under the driver limit of 250 ps, and was taken back whole;
+# the load limit keeps 20 ps under the kit's 320 ps.
+# The margin was 50 ps up to run 20, kept for a step from the flow's extraction to the sign-off one that did not
+# come: this stage's last setup WNS at SS equalled sign-off's in runs 19 (+12.2 ps) and 20 (+16.4 ps), and hold
+# differed by at most 0.6 ps. At 50 ps the tier from 80 ps kept 2,784 of 7,379 cells in run 20, whose idle power at
+# SS was 2.250 mW against run 18's 2.229, with 48,592 LVT cells leaking 1.02 mW of it. A margin of 25 ps and two
+# more tiers take more of those cells to RVT, which leaks about a tenth as much.
+set rvt_tiers {400 250 160 110 80 60 45}
+set rvt_margin 25.0
 set rvt_slew_limit 200.0
 set rvt_load_slew_limit 300.0
 
@@ -257,7 +261,10 @@ foreach tier $rvt_tiers {
 # Swap to SLVT on the failing and near-failing paths, worst first, up to 10% of the cells (Specification, Timing plan)
 # Only cells with hold slack to spare are taken, since SLVT also speeds up the hold paths through them, and a cell
 # that leaves a hold path under the floor at any scene goes back.
-set slvt_target 10.0
+# The target was 10 ps up to run 20. With the RVT margin of 25 ps, the RVT tiers took setup WNS at SS from +7.9 to
+# +11.1 ps on run 20's ECO database, above that target, so no cell went to SLVT, where in run 20 the 17 cells of its
+# SLVT round had raised it to +16.4 ps. Paths under 20 ps are taken.
+set slvt_target 20.0
 set slvt_share_limit 10.0
 set slvt_rounds 4
 set hold_guard 15.0
