@@ -180,10 +180,12 @@ $(BUILD)/droute/$(DESIGN).odb: $(STAMPS)/droute
 # the router's patches. ECO_REPAIR=0 does not time, so it skips the extraction.
 # The ECO runs on glibc's malloc, not the router's jemalloc: with jemalloc it stopped with signal 11 (or 6) on run 20's
 # routed database each time, on 12 threads, on 4 and with the sizing on one thread, right after its second slew list,
-# where the same session on glibc passed on 4 and on 12 threads.
+# where the same session on glibc passed on 4 and on 12 threads. glibc keeps at most four arenas here: with its
+# default of eight per core, run 20's ECO peaked at 46.9 GB of the machine's 47 in its detailed route, where the route
+# stage on jemalloc peaked at 35.9 GB (two arenas slowed the router's pin access about twofold, see above).
 $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
 	$(if $(filter 0,$(ECO_REPAIR)),,$(call stage,eco-extract,EXTRACT_STAGE=droute $(OPENROAD) flow/extract.tcl))
-	$(call stage,eco,ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(ROUTE_THREADS) $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/eco.tcl)
+	$(call stage,eco,ECO_REPAIR=$(ECO_REPAIR) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(ROUTE_THREADS) MALLOC_ARENA_MAX=4 $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/eco.tcl)
 
 # Swap logic cells to RVT or SLVT on the extraction of the ECO database
 $(BUILD)/vt/$(DESIGN).odb: $(STAMPS)/vt
