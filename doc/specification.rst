@@ -568,8 +568,10 @@ placement, by query, in the following order.
 #. The loads of every tap buffer and unit gate are clustered bottom up: a
    buffer at the centre of every group of at most 24 loads within 30 um, then
    of at most 8 buffers within 60 um, until the driver's loads fit one group.
-   A gate that drives one level of branch buffers, or more than 6 registers
-   directly, is an ICGx3, one that drives two levels an ICGx5.
+   A gate that drives one level of branch buffers, or its registers
+   directly, is an ICGx3, one that drives two levels an ICGx5. The kit's
+   ICGx2 has the output tables of the ICGx1, and an ICGx1 on at most six
+   registers up to 50 um apart gave 92.7 ps of clock slew at TT in run 20.
 #. The taps, then the gates, are balanced to the arrival that nine tenths of
    the registers reach, by a BUFx2 ahead of an early spoke or at an early
    gate's clock pin, or a BUFx4 ahead of a group of registers, while the
@@ -597,7 +599,7 @@ placement, by query, in the following order.
      - ICGx4
      - centre of its loads
    * - Unit gate
-     - ICGx1, ICGx3 or ICGx5 by its branch depth
+     - ICGx3 or ICGx5 by its branch depth
      - centre of its loads
    * - Branch buffer
      - BUFx8 at the registers, BUFx12f above
@@ -671,8 +673,13 @@ Every RAM input and output is registered. The filter multiplier has three
 register stages and the bias multiplier three, with the shift in a stage of
 its own. Flip-flops and clock buffers are LVT. Other cells may be RVT, LVT or
 SLVT as slack allows, with SLVT held near 10% of cells, well inside the 35%
-limit, because its leakage at SS 100 C is about six times that of LVT. The
-runs so far map every cell to LVT. After placement the setup slack at SS 0.63 V 100 C must
+limit, because its leakage at SS 100 C is about six times that of LVT.
+Synthesis and the stages up to the ECO use LVT only. The threshold-voltage
+stage then swaps logic cells to RVT, in tiers of falling setup slack from 400
+to 45 ps, keeping each swap only where the cell's paths keep 25 ps of setup
+at SS on the extraction, and to SLVT on paths under 20 ps. The flow's
+extraction read the same setup and hold at SS as sign-off's in runs 19 and 20,
+so the 25 ps is margin, not a correction. After placement the setup slack at SS 0.63 V 100 C must
 be no worse than 5% of the period (-51 ps) with scan flip-flops, clock gates,
 5% OCV and 30 ps of setup uncertainty.
 
