@@ -45,7 +45,8 @@ ROUTE_INPUTS = $(BUILD)/grt/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/route.tcl f
 DROUTE_INPUTS = $(BUILD)/route/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/droute.tcl flow/drt.tcl flow/fill.tcl $(STAMPS)/droute_iterations.setting
 ECO_INPUTS = $(BUILD)/droute/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/extract.tcl flow/drt.tcl flow/scan_gate.tcl flow/fill.tcl $(STAMPS)/eco_repair.setting
 VT_INPUTS = $(BUILD)/eco/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/flavors.tcl flow/extract.tcl flow/vt.tcl flow/vt_swap.tcl
-FINAL_INPUTS = $(BUILD)/vt/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/flavors.tcl flow/final.tcl
+HOLD_INPUTS = $(BUILD)/vt/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/flavors.tcl flow/fill.tcl flow/drt.tcl flow/hold_eco.tcl
+FINAL_INPUTS = $(BUILD)/hold/$(DESIGN).odb $(FLOW_COMMON) $(SDC) flow/flavors.tcl flow/final.tcl
 GDS_INPUTS = $(BUILD)/final/$(DESIGN).def flow/gds.py
 IMAGE_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/image.tcl flow/image.py
 VIEWS_FROM ?= $(BUILD)/final
@@ -99,7 +100,9 @@ $(STAMPS)/eco: $(BUILD)/droute/$(DESIGN).odb FORCE
 	$(call stamp,eco,$(ECO_INPUTS))
 $(STAMPS)/vt: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,vt,$(VT_INPUTS))
-$(STAMPS)/final: $(BUILD)/vt/$(DESIGN).odb FORCE
+$(STAMPS)/hold: $(BUILD)/vt/$(DESIGN).odb FORCE
+	$(call stamp,hold,$(HOLD_INPUTS))
+$(STAMPS)/final: $(BUILD)/hold/$(DESIGN).odb FORCE
 	$(call stamp,final,$(FINAL_INPUTS))
 $(STAMPS)/gds: $(BUILD)/final/$(DESIGN).odb FORCE
 	$(call stamp,gds,$(GDS_INPUTS))
@@ -121,7 +124,7 @@ define stage
 	exit $$status
 endef
 
-.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route droute eco vt final gds image image-final check-floorplan scan-flush ci ci-bench ci-flow ci-early ci-floorplan
+.PHONY: all synth floorplan pdn scan gpl stitch place cts grt route droute eco vt hold final gds image image-final check-floorplan scan-flush ci ci-bench ci-flow ci-early ci-floorplan
 
 all: place
 
@@ -138,6 +141,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 droute: $(BUILD)/droute/$(DESIGN).odb
 eco: $(BUILD)/eco/$(DESIGN).odb
 vt: $(BUILD)/vt/$(DESIGN).odb
+hold: $(BUILD)/hold/$(DESIGN).odb
 final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
@@ -191,6 +195,10 @@ $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
 $(BUILD)/vt/$(DESIGN).odb: $(STAMPS)/vt
 	$(call stage,vt-extract,EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl)
 	$(call stage,vt,$(OPENROAD) flow/vt.tcl)
+
+# Mend endpoints that the swapped database leaves under the hold margin, on glibc's malloc as the ECO (flow/hold_eco.tcl)
+$(BUILD)/hold/$(DESIGN).odb: $(STAMPS)/hold
+	$(call stage,hold,THREADS=$(ROUTE_THREADS) MALLOC_ARENA_MAX=4 $(OPENROAD:$(THREADS)=$(ROUTE_THREADS)) flow/hold_eco.tcl)
 
 $(BUILD)/final/$(DESIGN).odb: $(STAMPS)/final
 	$(call stage,final,$(OPENROAD) flow/final.tcl)

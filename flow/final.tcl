@@ -10,7 +10,7 @@ foreach lib [concat $swap_libs(ss) $cell_libs(ff) $swap_libs(ff)] {
 define_scene ss -mode default -liberty [concat $cell_libs(ss) $swap_libs(ss) $macro_libs]
 define_scene ff -mode default -liberty [concat $cell_libs(ff) $swap_libs(ff) $macro_libs]
 
-open_stage vt
+open_stage hold
 check_cell_models
 set ::clock_tree_built 1
 read_constraints func

@@ -1,0 +1,181 @@
+# Hold ECO on the routed database after the threshold-voltage swap
+#
+# The ECO stage repairs hold on the extraction of the routed database and then sizes slew drivers and routes its
+# changes again; the threshold-voltage stage times the result on a new extraction but only swaps flavours. An
+# endpoint that falls under the hold margin between the two is mended here: each gets one of the kit's hold cells
+# (HB1xp67 to HB4xp67, RVT) in front of its pin, the smallest that brings the endpoint to the margin at SS, TT and FF
+# without taking its setup under the setup margin, placed by the detailed placer with every other cell held where it
+# is, and only the touched nets are routed again. With no endpoint under the margin the database is kept unchanged.
+# In run 21 the input scan_in[2] reached the first flop of scan chain 2 (factor.mac.kept_q[1][20], SI) through its
+# port buffer alone, 121 um away, and missed hold by 9.6 ps at SS in sign-off after the swap, where the ECO's own
+# repair had ended at +5.4 ps.
+
+source flow/open.tcl
+source flow/flavors.tcl
+source flow/fill.tcl
+source flow/drt.tcl
+
+foreach lib $swap_libs(ss) {
+  read_liberty $lib
+}
+foreach corner {tt ff} {
+  foreach lib [concat $cell_libs($corner) $swap_libs($corner)] {
+    read_liberty $lib
+  }
+}
+foreach scene {ss tt ff} {
+  define_scene $scene -mode default -liberty [concat $cell_libs($scene) $swap_libs($scene) $macro_libs]
+}
+
+open_stage vt
+check_cell_models
+set ::clock_tree_built 1
+read_constraints func
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# The threshold-voltage stage swaps masters only, so the ECO database's extraction holds its wires
+set hold_spef $build_dir/eco/$design.spef
+if {![file exists $hold_spef] || [file mtime $hold_spef] < [file mtime $build_dir/eco/$design.odb]} {
+  error "$hold_spef is missing or older than the ECO database, run flow/extract.tcl on it first"
+}
+foreach scene {ss tt ff} {
+  read_spef -corner $scene $hold_spef
+}
+
+# Margins in ps: the ECO's hold margin, and the setup that a hold cell must leave on its endpoint
+set hold_eco_margin 5.0
+set hold_eco_setup_margin 25.0
+set hold_eco_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_eco_limit 50
+
+# The worst hold slack over the scenes at a pin, and the worst setup slack at SS
+proc pin_hold {pin} {
+  set worst 1e9
+  foreach scene {ss tt ff} {
+    set path [find_timing_paths -to $pin -path_delay min -scenes $scene]
+    if {[llength $path] == 0} {
+      error "hold_eco: no hold path to [get_full_name $pin] at $scene"
+    }
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc pin_setup {pin} {
+  set path [find_timing_paths -to $pin -path_delay max -scenes ss]
+  if {[llength $path] == 0} {
+    error "hold_eco: no setup path to [get_full_name $pin] at ss"
+  }
+  return [get_property $path slack]
+}
+
+# Endpoints under the hold margin at any scene
+set endpoints [dict create]
+foreach scene {ss tt ff} {
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $hold_eco_margin] {
+    set pin [get_property $path endpoint]
+    dict set endpoints [get_full_name $pin] $pin
+  }
+}
+puts "flow: hold_eco: [dict size $endpoints] endpoints under $hold_eco_margin ps of hold at SS, TT or FF"
+report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold_eco_before.rpt
+if {[dict size $endpoints] == 0} {
+  puts "flow: hold_eco: nothing misses, the database is kept"
+  save_stage hold
+  exit
+}
+if {[dict size $endpoints] > $hold_eco_limit} {
+  error "hold_eco: [dict size $endpoints] endpoints miss, more than the $hold_eco_limit that this stage mends one by one"
+}
+
+# Take the fill out and keep every cell's placement status, to hold them in place while the new cells are legalized
+remove_fillers
+global_route -start_incremental
+set held [dict create]
+foreach inst [$block getInsts] {
+  dict set held [$inst getName] [$inst getPlacementStatus]
+}
+
+# One hold cell in front of each endpoint's pin, the smallest that meets both margins
+set changed_nets {}
+set count 0
+dict for {name pin} $endpoints {
+  set before_hold [pin_hold $pin]
+  set before_setup [pin_setup $pin]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set old_net [get_full_name [get_nets -of_objects $pin]]
+  set buffer hold_eco_$count
+  set net hold_eco_net_$count
+  set done 0
+  foreach cell $hold_eco_cells {
+    set lib_cell [lindex [get_lib_cells */$cell] 0]
+    if {$lib_cell eq ""} {
+      error "hold_eco: no Liberty cell $cell"
+    }
+    if {[[ord::get_db_block] findInst $buffer] eq "NULL"} {
+      insert_buffer -buffer_cell $lib_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $buffer -net_name $net
+    } else {
+      replace_cell [get_cells $buffer] $lib_cell
+    }
+    set hold [pin_hold $pin]
+    set setup [pin_setup $pin]
+    puts [format "flow: hold_eco: %s with %s: hold %.1f ps (was %.1f), setup %.1f ps at SS (was %.1f)" $name $cell $hold $before_hold $setup $before_setup]
+    if {$setup < $hold_eco_setup_margin} {
+      error "hold_eco: $name would keep [format %.1f $setup] ps of setup with $cell, under $hold_eco_setup_margin ps"
+    }
+    if {$hold >= $hold_eco_margin} {
+      set done 1
+      break
+    }
+  }
+  if {!$done} {
+    error "hold_eco: $name stays at [format %.1f $hold] ps of hold with the slowest hold cell"
+  }
+  lappend changed_nets $old_net $net
+  incr count
+}
+# The added nets have no extracted parasitics here (the final stage extracts them): the figures above count only
+# the pins' loads on the new wires
+
+# Legalize the new cells with every other cell held
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $held [$inst getName]]} {
+    $inst setPlacementStatus [dict get $held [$inst getName]]
+  }
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_hold_eco.rpt
+
+# Route the touched nets again
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "hold_eco: net $name not found"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "flow: hold_eco: $count hold cells added, [llength [lsort -unique $changed_nets]] nets to route again"
+detailed_route_on_wires -output_drc $report_dir/hold_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+  error "some nets are not routed after the hold ECO"
+}
+check_antennas -report_file $report_dir/hold_eco_antennas.rpt
+fill_rows
+
+# Save without extracting, so that the router's patches stay in the database; the final stage extracts and times it
+save_stage hold
