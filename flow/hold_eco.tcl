@@ -105,7 +105,7 @@ set count 0
 dict for {name pin} $endpoints {
   set before_hold [pin_hold $pin]
   set before_setup [pin_setup $pin]
-  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   set old_net [get_full_name [get_nets -of_objects $pin]]
@@ -117,7 +117,7 @@ dict for {name pin} $endpoints {
     if {$lib_cell eq ""} {
       error "hold_eco: no Liberty cell $cell"
     }
-    if {[[ord::get_db_block] findInst $buffer] eq "NULL"} {
+    if {[llength [get_cells -quiet $buffer]] == 0} {
       insert_buffer -buffer_cell $lib_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name $buffer -net_name $net
     } else {
