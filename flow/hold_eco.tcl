@@ -137,6 +137,8 @@ dict for {name pin} $endpoints {
   if {!$done} {
     error "hold_eco: $name stays at [format %.1f $hold] ps of hold with the slowest hold cell"
   }
+  # insert_buffer appends a number to the net name that it is given
+  set net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]]]
   lappend changed_nets $old_net $net
   incr count
 }
@@ -160,7 +162,7 @@ global_route -end_incremental -congestion_report_file $report_dir/grt_congestion
 
 # Route the touched nets again
 foreach name [lsort -unique $changed_nets] {
-  set net [$block findNet $name]
+  set net [sta::sta_to_db_net [get_nets $name]]
   if {$net eq "NULL"} {
     error "hold_eco: net $name not found"
   }
