@@ -108,7 +108,7 @@ dict for {name pin} $endpoints {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
-  set old_net [get_full_name [get_nets -of_objects $pin]]
+  set old_net [[sta::sta_to_db_pin $pin] getNet]
   set buffer hold_eco_$count
   set net hold_eco_net_$count
   set done 0
@@ -138,12 +138,12 @@ dict for {name pin} $endpoints {
     error "hold_eco: $name stays at [format %.1f $hold] ps of hold with the slowest hold cell"
   }
   # insert_buffer appends a number to the net name that it is given
-  set net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]]]
+  set net [[[sta::sta_to_db_inst [get_cells $buffer]] findITerm Y] getNet]
   lappend changed_nets $old_net $net
   incr count
 }
-# The added nets have no extracted parasitics here (the final stage extracts them): the figures above count only
-# the pins' loads on the new wires
+# The touched nets lose their extracted parasitics here (the final stage extracts them again), so the figures above
+# count only the pins' loads on them: in run 21 the hold cell's driver then read faster than on its wire
 
 # Legalize the new cells with every other cell held
 foreach inst [$block getInsts] {
@@ -161,10 +161,9 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_hold_eco.rpt
 
 # Route the touched nets again
-foreach name [lsort -unique $changed_nets] {
-  set net [sta::sta_to_db_net [get_nets $name]]
+foreach net [lsort -unique $changed_nets] {
   if {$net eq "NULL"} {
-    error "hold_eco: net $name not found"
+    error "hold_eco: a touched net was not found"
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
