@@ -138,7 +138,7 @@ dict for {name pin} $endpoints {
     error "hold_eco: $name stays at [format %.1f $hold] ps of hold with the slowest hold cell"
   }
   # insert_buffer appends a number to the net name that it is given
-  set net [[[sta::sta_to_db_inst [get_cells $buffer]] findITerm Y] getNet]
+  set net [[[$block findInst $buffer] findITerm Y] getNet]
   lappend changed_nets $old_net $net
   incr count
 }
