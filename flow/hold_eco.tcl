@@ -109,17 +109,26 @@ dict for {name pin} $endpoints {
   lassign [$inst getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   set old_net [[sta::sta_to_db_pin $pin] getNet]
-  set buffer hold_eco_$count
-  set net hold_eco_net_$count
   set done 0
+  set buffer ""
   foreach cell $hold_eco_cells {
     set lib_cell [lindex [get_lib_cells */$cell] 0]
     if {$lib_cell eq ""} {
       error "hold_eco: no Liberty cell $cell"
     }
-    if {[llength [get_cells -quiet $buffer]] == 0} {
+    # insert_buffer appends a number to the names that it is given: the hold cell is the new driver of the pin's net
+    if {$buffer eq ""} {
       insert_buffer -buffer_cell $lib_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name $buffer -net_name $net
+        -buffer_name hold_eco_$count -net_name hold_eco_net_$count
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set buffer [[$iterm getInst] getName]
+        }
+      }
+      if {![string match hold_eco_* $buffer]} {
+        error "hold_eco: the hold cell in front of $name was not found (driver '$buffer')"
+      }
     } else {
       replace_cell [get_cells $buffer] $lib_cell
     }
@@ -137,8 +146,7 @@ dict for {name pin} $endpoints {
   if {!$done} {
     error "hold_eco: $name stays at [format %.1f $hold] ps of hold with the slowest hold cell"
   }
-  # insert_buffer appends a number to the net name that it is given
-  set net [[[$block findInst $buffer] findITerm Y] getNet]
+  puts "flow: hold_eco: $buffer ([get_property [get_cells $buffer] ref_name]) in front of $name"
   lappend changed_nets $old_net $net
   incr count
 }
