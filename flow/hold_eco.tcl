@@ -2,9 +2,9 @@
 #
 # The ECO stage repairs hold on the extraction of the routed database and then sizes slew drivers and routes its
 # changes again; the threshold-voltage stage times the result on a new extraction but only swaps flavours. An
-# endpoint that falls under the hold margin between the two is mended here: each gets one of the kit's hold cells
-# (HB1xp67 to HB4xp67, RVT) in front of its pin, the smallest that brings the endpoint to the margin at SS, TT and FF
-# without taking its setup under the setup margin, placed by the detailed placer with every other cell held where it
+# endpoint that falls under the hold margin between the two is mended here: each gets the kit's hold cells (HB1xp67
+# to HB4xp67, RVT) in front of its pin, one or two in series, sized from the smallest until the endpoint reaches the
+# margin at SS, TT and FF, stopping if its setup would fall under the setup margin, placed by the detailed placer with every other cell held where it
 # is, and only the touched nets are routed again. With no endpoint under the margin the database is kept unchanged.
 # In run 21 the input scan_in[2] reached the first flop of scan chain 2 (factor.mac.kept_q[1][20], SI) through its
 # port buffer alone, 121 um away, and missed hold by 9.6 ps at SS in sign-off after the swap, where the ECO's own
@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
   dict set held [$inst getName] [$inst getPlacementStatus]
 }
 
-# One hold cell in front of each endpoint's pin, the smallest that meets both margins
+# Hold cells in front of each endpoint's pin
 set changed_nets {}
 set count 0
 dict for {name pin} $endpoints {
@@ -109,45 +109,51 @@ dict for {name pin} $endpoints {
   lassign [$inst getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   set old_net [[sta::sta_to_db_pin $pin] getNet]
+  # Up to two hold cells in series: the second is sized from the smallest again once the first is the slowest
   set done 0
-  set buffer ""
-  foreach cell $hold_eco_cells {
-    set lib_cell [lindex [get_lib_cells */$cell] 0]
-    if {$lib_cell eq ""} {
-      error "hold_eco: no Liberty cell $cell"
-    }
-    # insert_buffer appends a number to the names that it is given: the hold cell is the new driver of the pin's net
-    if {$buffer eq ""} {
-      insert_buffer -buffer_cell $lib_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name hold_eco_$count -net_name hold_eco_net_$count
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set buffer [[$iterm getInst] getName]
+  set buffers {}
+  for {set stage 0} {$stage < 2 && !$done} {incr stage} {
+    set buffer ""
+    foreach cell $hold_eco_cells {
+      set lib_cell [lindex [get_lib_cells */$cell] 0]
+      if {$lib_cell eq ""} {
+        error "hold_eco: no Liberty cell $cell"
+      }
+      # insert_buffer appends a number to the names that it is given: the hold cell is the new driver of the pin's net
+      if {$buffer eq ""} {
+        insert_buffer -buffer_cell $lib_cell -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name hold_eco_${count}_$stage -net_name hold_eco_net_${count}_$stage
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set buffer [[$iterm getInst] getName]
+          }
         }
+        if {![string match hold_eco_* $buffer]} {
+          error "hold_eco: the hold cell in front of $name was not found (driver '$buffer')"
+        }
+        lappend changed_nets $net
+      } else {
+        replace_cell [get_cells $buffer] $lib_cell
       }
-      if {![string match hold_eco_* $buffer]} {
-        error "hold_eco: the hold cell in front of $name was not found (driver '$buffer')"
+      set hold [pin_hold $pin]
+      set setup [pin_setup $pin]
+      puts [format "flow: hold_eco: %s with %s %s: hold %.1f ps (was %.1f), setup %.1f ps at SS (was %.1f)" $name $buffer $cell $hold $before_hold $setup $before_setup]
+      if {$setup < $hold_eco_setup_margin} {
+        error "hold_eco: $name would keep [format %.1f $setup] ps of setup with $cell, under $hold_eco_setup_margin ps"
       }
-    } else {
-      replace_cell [get_cells $buffer] $lib_cell
+      if {$hold >= $hold_eco_margin} {
+        set done 1
+        break
+      }
     }
-    set hold [pin_hold $pin]
-    set setup [pin_setup $pin]
-    puts [format "flow: hold_eco: %s with %s: hold %.1f ps (was %.1f), setup %.1f ps at SS (was %.1f)" $name $cell $hold $before_hold $setup $before_setup]
-    if {$setup < $hold_eco_setup_margin} {
-      error "hold_eco: $name would keep [format %.1f $setup] ps of setup with $cell, under $hold_eco_setup_margin ps"
-    }
-    if {$hold >= $hold_eco_margin} {
-      set done 1
-      break
-    }
+    lappend buffers $buffer
   }
   if {!$done} {
-    error "hold_eco: $name stays at [format %.1f $hold] ps of hold with the slowest hold cell"
+    error "hold_eco: $name stays at [format %.1f $hold] ps of hold with two of the slowest hold cells"
   }
-  puts "flow: hold_eco: $buffer ([get_property [get_cells $buffer] ref_name]) in front of $name"
-  lappend changed_nets $old_net $net
+  puts "flow: hold_eco: [join $buffers {, }] in front of $name"
+  lappend changed_nets $old_net
   incr count
 }
 # The touched nets lose their extracted parasitics here (the final stage extracts them again), so the figures above
