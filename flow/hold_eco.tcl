@@ -4,15 +4,15 @@
 # changes again; the threshold-voltage stage times the result on a new extraction but only swaps flavours. An
 # endpoint that falls under the hold margin between the two is mended here: each gets the kit's hold cells (HB1xp67
 # to HB4xp67, RVT) in front of its pin, one or two in series, sized from the smallest until the endpoint reaches the
-# margin at SS, TT and FF, stopping if its setup would fall under the setup margin, placed by the detailed placer with every other cell held where it
-# is, and only the touched nets are routed again. With no endpoint under the margin the database is kept unchanged.
+# margin at SS, TT and FF, stopping if its setup would fall under the setup margin. The fill around each endpoint is
+# taken out, the detailed placer places the new cells with every other cell held, and only the touched nets are
+# routed again. With no endpoint under the margin the database is kept unchanged.
 # In run 21 the input scan_in[2] reached the first flop of scan chain 2 (factor.mac.kept_q[1][20], SI) through its
 # port buffer alone, 121 um away, and missed hold by 9.6 ps at SS in sign-off after the swap, where the ECO's own
 # repair had ended at +5.4 ps.
 
 source flow/open.tcl
 source flow/flavors.tcl
-source flow/fill.tcl
 source flow/drt.tcl
 
 foreach lib $swap_libs(ss) {
@@ -91,8 +91,25 @@ if {[dict size $endpoints] > $hold_eco_limit} {
   error "hold_eco: [dict size $endpoints] endpoints miss, more than the $hold_eco_limit that this stage mends one by one"
 }
 
-# Take the fill out and keep every cell's placement status, to hold them in place while the new cells are legalized
-remove_fillers
+# Take the fill and decap cells out around each endpoint's flop only, and keep every cell's placement status, to hold
+# them in place while the new cells are legalized
+set hold_eco_clearing 5.0
+set dbu [$block getDbUnitsPerMicron]
+set cleared 0
+dict for {name pin} $endpoints {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set reach [expr {round($hold_eco_clearing * $dbu)}]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match "FILLER*" $master] && ![string match "DECAP*" $master]} continue
+    lassign [$inst getLocation] ix iy
+    if {abs($ix - $x) <= $reach && abs($iy - $y) <= $reach} {
+      odb::dbInst_destroy $inst
+      incr cleared
+    }
+  }
+}
+puts "flow: hold_eco: $cleared fill and decap cells taken out within $hold_eco_clearing um of the endpoints"
 global_route -start_incremental
 set held [dict create]
 foreach inst [$block getInsts] {
@@ -190,7 +207,17 @@ if {![design_is_routed]} {
   error "some nets are not routed after the hold ECO"
 }
 check_antennas -report_file $report_dir/hold_eco_antennas.rpt
-fill_rows
+
+# Fill the cleared gaps: the swapped cells' rows need fill of their own flavour (DPL-0050 with LVT fill alone, run 21)
+set hold_eco_fill {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend hold_eco_fill ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $hold_eco_fill
+global_connect
+check_supplies
 
 # Save without extracting, so that the router's patches stay in the database; the final stage extracts and times it
 save_stage hold
