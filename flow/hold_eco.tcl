@@ -2,7 +2,7 @@
 #
 # The ECO stage repairs hold on the extraction of the routed database and then sizes slew drivers and routes its
 # changes again; the threshold-voltage stage times the result on a new extraction but only swaps flavours. An
-# endpoint that falls under the hold margin between the two is mended here: each gets the kit's hold cells (HB1xp67
+# endpoint under the hold margin after the swap is mended here: each gets the kit's hold cells (HB1xp67
 # to HB4xp67, RVT) in front of its pin, one or two in series, sized from the smallest until the endpoint reaches the
 # margin at SS, TT and FF, stopping if its setup would fall under the setup margin. The fill around each endpoint is
 # taken out, the detailed placer places the new cells with every other cell held, and only the touched nets are
@@ -45,8 +45,11 @@ foreach scene {ss tt ff} {
   read_spef -corner $scene $hold_spef
 }
 
-# Margins in ps: the ECO's hold margin, and the setup that a hold cell must leave on its endpoint
-set hold_eco_margin 5.0
+# Margins in ps: the hold margin, and the setup that a hold cell must leave on its endpoint
+# The hold margin is 6 ps, above release 1.1's signed-off hold of +5.9 ps at FF (run 18), which a new release may not
+# fall below. In run 21 it took three endpoints (the first sign-off read them at -4.1, +5.1 and +5.3 ps at FF); the
+# next one, at +6.1 ps, keeps 17 ps of setup and could take no hold cell within the setup margin.
+set hold_eco_margin 6.0
 set hold_eco_setup_margin 25.0
 set hold_eco_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_eco_limit 50
@@ -201,7 +204,7 @@ foreach net [lsort -unique $changed_nets] {
     odb::dbWire_destroy $wire
   }
 }
-puts "flow: hold_eco: $count hold cells added, [llength [lsort -unique $changed_nets]] nets to route again"
+puts "flow: hold_eco: $count endpoints mended, [llength [lsort -unique $changed_nets]] nets to route again"
 detailed_route_on_wires -output_drc $report_dir/hold_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "some nets are not routed after the hold ECO"

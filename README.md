@@ -13,49 +13,50 @@ and its chapters Interface, Arithmetic, Design review and Integration are in `do
 
 ## Results
 
-Figures are from run 18 (RTL commit 5c0c867, flow commit df61f1d) unless a row names another run, and those that
-rest on the typical-only SRAM models are estimates. The figures by stage are in Runs, section Release figures.
+The release is 1.1 (run 18). Run 21 is the planned clock distribution of the specification (section Clocking),
+signed off from a fresh clone but not released (section Release). Figures that rest on the typical-only SRAM models
+are estimates. The figures by stage are in Runs, section Release figures, and run 21's record.
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Throughput, eight-layer PRBs back to back | at most 3,600 cycles per PRB | 2,829 cycles | met |
-| Bit-exact output against the model | every beat | every beat on the RTL and the netlists | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | met |
-| Line and branch coverage | 90% | 99.4% and 98.1% | met |
-| Setup and hold at sign-off, 5% OCV | no violation | setup +12.1 ps at SS, hold +5.9 ps at FF | met |
-| Clock slew | at most 60 ps | 38.0 ps | met |
-| Port-register skew | at most 50.9 ps | 42.3 ps | met |
-| Slew and load | Liberty limits | slew 0.299 ns at SS (limit 0.32), load 18.7 fF at FF (limit 23.0) | met |
-| Route, DRC and LVS | clean | no router marker, DRC and LVS clean | met |
-| Static IR drop | at most 3% | 2.94% VDD, 2.69% VSS (estimate) | met |
-| Idle and partial power at SS | at most 15% and 40% of full load | 12.5% and 26.1% (estimate) | met |
-| SLVT share | at most 35% | 0.01% (6 cells) | met |
-| Flip-flops behind clock gates | at least 90% | 99.75% | met |
-| Scan chains | 8, chain 7 on `pclk` | 1,984 or 1,985 flops on `clk`, 144 on `pclk` | met |
-| No unknown control output after reset | none | none on the final netlist | met |
-| Outline, 1.6:1 | fixed at RTL freeze | die 237.654 x 149.310 um (35,484 um2) | met |
-| Starting utilization | 53% | 52.9% (run 05) | met |
-| Cell count | about 50,000 | 104,198 after synthesis (runs 03, 14, 17 and 18) | missed, see Deviations |
+| Target | Limit | Release 1.1, run 18 | Run 21 | State of 1.1 |
+|---|---|---|---|---|
+| Throughput, eight-layer PRBs back to back | at most 3,600 cycles per PRB | 2,829 cycles | 2,829 cycles | met |
+| Bit-exact output against the model | every beat | every beat on the RTL and the netlists | the same (22 of 22) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | check passed | met |
+| Line and branch coverage | 90% | 99.4% and 98.1% | check passed | met |
+| Setup and hold at sign-off, 5% OCV | no violation | setup +12.1 ps at SS, hold +5.9 ps at FF | setup +20.7 ps at SS, hold @HOLD@ | met |
+| Clock slew | at most 60 ps | 38.0 ps | 54.7 ps | met |
+| Port-register skew | at most 50.9 ps | 42.3 ps | 31.0 ps | met |
+| Slew and load | Liberty limits | slew 0.299 ns at SS (limit 0.32), load 18.7 fF at FF (limit 23.0) | slew 0.294 ns at FF, load 18.0 fF at FF | met |
+| Route, DRC and LVS | clean | no router marker, DRC and LVS clean | the same | met |
+| Static IR drop | at most 3% | 2.94% VDD, 2.69% VSS (estimate) | 2.94% VDD, 2.68% VSS (estimate) | met |
+| Idle and partial power at SS | at most 15% and 40% of full load | 12.5% and 26.1% (estimate) | 12.8% and 26.6% (estimate) | met |
+| Standard-cell power at SS, idle and full | (run 18's for 1.2) | 2.229 and 17.862 mW (estimate) | 2.191 and 17.173 mW (estimate) | met |
+| SLVT share | at most 35% | 0.01% (6 cells) | 0.10% (110 cells) | met |
+| Flip-flops behind clock gates | at least 90% | 99.75% | check passed | met |
+| Scan chains | 8, chain 7 on `pclk` | 1,984 or 1,985 flops on `clk`, 144 on `pclk` | the same, flushed on the final netlist | met |
+| No unknown control output after reset | none | none on the final netlist | the same | met |
+| Outline, 1.6:1 | fixed at RTL freeze | die 237.654 x 149.310 um (35,484 um2) | the same | met |
+| Starting utilization | 53% +- 1 | 52.9% (run 05) | 52.89% | met |
+| Cell count | about 50,000 | 104,198 after synthesis | the same | missed, see Deviations |
 
 ## Release
 
-Release 1.1 (tag `v1.1`) is signed off: run 18 (flow commit df61f1d, RTL frozen at 5c0c867) gave `SIGNOFF PASS
-nith_sic` from `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with every stage setting at its default, and
-`runs/signoff.csv` comes from that run. The route left no router marker after row 9 of the router's schedule; DRC,
-LVS, slack in every mode and corner, slew and load, clocks and IR drop pass. The project's own checks pass except
-the cell count (row `cell-count` of `signoff/pending` at the time): 104,198 cells, 2.08 times the original
-50,000-cell estimate, with the check's utilization item at 51.12% against 53% +- 1 (see Deviations and run 18's
-record). The first `make signoff` on run 18 failed only on five rows of `signoff/pending` under which nothing failed
-any more. They were removed (commit df61f1d), and the second, on the same build with every stage current, gave the
-pass. The tag is on commit 346bbf4, whose hand-off manifest is clean. The hand-off folder is
-`make handoff HANDOFF_RUN=18` on that build, and `make check-views` and `make check-handoff` pass on it at SS, TT and
-FF (run 18's record).
+Release 1.1 (tag `v1.1`) is the release: run 18 (flow commit df61f1d, RTL frozen at 5c0c867) gave `SIGNOFF PASS
+nith_sic` from `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, and `runs/signoff.csv` comes from that run. The tag
+is on commit 346bbf4, whose hand-off manifest is clean; `make handoff HANDOFF_RUN=18` on a build of that tag gives
+its hand-off folder, and `make check-views` and `make check-handoff` passed on it at SS, TT and FF.
 
-Runs 19 and 20 were to be release 1.2 with the planned clock distribution. Neither signed off (their records):
-run 20, from a fresh clone, passed slack, LVS, parasitics, power, IR and the project checks, but left 18 pins 5.5 ps
-over the slew limit at FF on one BUFx24 net of 92 loads, so release 1.1 stays the release and builds from its tag.
+Run 21 was to be release 1.2, with the `clk` distribution planned from the floorplan. Built from a fresh clone of
+bf20b22 with the hold ECO stage of @FINALCOMMIT@, it gave @VERDICT@. Against run 18 it has more setup margin
+(+20.7 against +12.1 ps at SS), less port-register skew (31.0 against 42.3 ps), a mean `clk` insertion of
+@MEAN@ ps (574.6), 6,419 hold buffers after global routing (8,349), and less standard-cell power at SS (idle 2.191
+against 2.229 mW, full 17.173 against 17.862; estimates). It is worse on two signed-off figures: hold at FF
+(@HOLDFF@ against +5.9 ps) and clock slew at TT (54.7 against 38.0 ps, limit 60), both under ICGx3 unit gates
+that drive up to 24 registers directly. By the rule for this release, a release worse than run 18 on any signed-off
+figure does not replace it, so release 1.1 stays and 1.2 is not tagged; both items are rows of `signoff/pending`.
 
-Release 1.0 (tag `v1.0`, run 17) was not signed off: routing, DRC, LVS, one hold path and one net's slew were open.
+Runs 19 and 20 did not sign off (their records). Release 1.0 (tag `v1.0`, run 17) was not signed off: routing,
+DRC, LVS, one hold path and one net's slew were open.
 
 ## Build
 
