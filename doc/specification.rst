@@ -679,7 +679,11 @@ stage then swaps logic cells to RVT, in tiers of falling setup slack from 400
 to 45 ps, keeping each swap only where the cell's paths keep 25 ps of setup
 at SS on the extraction, and to SLVT on paths under 20 ps. The flow's
 extraction read the same setup and hold at SS as sign-off's in runs 19 and 20,
-so the 25 ps is margin, not a correction. After placement the setup slack at SS 0.63 V 100 C must
+so the 25 ps is margin, not a correction. A hold ECO after the swap puts the
+kit's hold cells in front of any endpoint left under 6 ps of hold at SS, TT or
+FF, one or two in series, where its setup keeps 25 ps; 6 ps is above release
+1.1's signed-off hold of +5.9 ps at FF, which a later release may not fall
+below. After placement the setup slack at SS 0.63 V 100 C must
 be no worse than 5% of the period (-51 ps) with scan flip-flops, clock gates,
 5% OCV and 30 ps of setup uncertainty.
 

@@ -203,11 +203,20 @@ run 11.
      - 0
      - 0 after row 9 (50,077 after row 0, 14,744 after row 3); DRC and LVS clean
      - 16,343
+   * - 21 release 1.2: planned clk with ICGx3 unit gates, split wide nets, RVT margin 25 ps, hold ECO stage; SIGNOFF PASS
+     - 5c0c867 / bf20b22 to the swap, a6aa97a from the hold ECO (fresh clone)
+     - every stage to GDS, ``make signoff`` in both modes
+     - +20.7 (sign-off)
+     - 0
+     - +6.1 (FF, sign-off)
+     - 0
+     - 0 after row 9 (50,877 after row 0, 15,293 after row 3); DRC and LVS clean
+     - 16,361
 
 Release figures
 ---------------
 
-These are the figures by stage behind run 18's sign-off results.
+These are the figures by stage behind run 18's sign-off results (release 1.1); release 1.2's are in run 21's record.
 
 .. list-table::
    :header-rows: 1
