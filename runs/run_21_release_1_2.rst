@@ -22,12 +22,13 @@ How it was run
 
 The build folder began empty in a fresh clone of commit bf20b22 on a new
 machine, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` built every
-stage to sign-off. Sign-off failed on one hold path (section Sign-off), and
-the clone was moved to commit b761f08 and the hold ECO stage's fixes up to
-e2bf2a0, which add the hold ECO stage between the threshold-voltage stage
-and the final stage; ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` then
-ran from that stage on, since no earlier stage reads a file that those commits
-changed.
+stage to sign-off. Sign-off failed on one hold path (section First
+sign-off). The clone was then moved to commit b761f08, which adds the hold
+ECO stage between the threshold-voltage stage and the final stage, and on to
+the stage's fixes up to a6aa97a; ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` ran from that stage on each time, since no earlier
+stage reads a file that those commits changed. The record's figures are
+those of the last run, on a6aa97a.
 
 An earlier start of the same commit on another machine was cut off in
 detailed routing by the machine's shutdown. Its tree stage database had the
