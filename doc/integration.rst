@@ -9,19 +9,17 @@ what you need to place, connect, time and power the macro in the chip. The
 behaviour at the ports is specified in the chapter Interface, and the clocks
 and modes in the specification (section Clocks, resets and modes).
 
-The block is signed off: the views of release 1.1 come from run 18, whose
+The block is signed off: the views of release 1.2 come from run 21, whose
 sign-off run ended in ``SIGNOFF PASS`` (routing with no violation, DRC and
-LVS clean, setup +12.1 ps at SS and hold +5.9 ps at FF in every mode, no
-slew or load miss). The project's own cell-count check fails as a listed
-miss of the original size estimate (README, section Deviations). The figures
-of this chapter are run 18's or run 19's where a section says so, and run
-14's elsewhere. Figures that rest on the SRAM models are estimates (section
-Estimates and open items).
+LVS clean, setup +20.7 ps at SS and hold +6.1 ps at FF in every mode, no
+slew or load miss) with every project check passing. The figures of this
+chapter are run 21's, or run 19's where a section says so. Figures that rest
+on the SRAM models are estimates (section Estimates and open items).
 
 Hand-off views
 --------------
 
-``make handoff HANDOFF_RUN=18`` collects the views of the final database in
+``make handoff HANDOFF_RUN=21`` collects the views of the final database in
 ``build/flow/handoff`` (set ``HANDOFF_DIR`` to change the folder). It reuses
 every stage whose inputs are unchanged and writes a manifest with the size
 and SHA-256 of each file, the run, and the commit with the state of the tree.
@@ -61,9 +59,10 @@ files take each port budget against the register nearest the mean clock
 arrival, which the sign-off command's procedures pick on the built tree. The
 written files hold that choice as a plain ``-reference_pin``, so that they can
 be read by any timer with the netlist and the SPEF and need no other file.
-Read back on the final database of run 14 with its SPEF at SS, without the
-sign-off command's procedures, the ``func`` file gives the signed-off worst
-setup slack of -57.7 ps (TNS -965.3 ps).
+Read back on the final database of run 21 with its SPEF at SS, without the
+sign-off command's procedures (``make sdc-readback``), the ``func`` file gives
+the signed-off worst setup slack of +20.7 ps (TNS 0) and hold slack of +14.5
+ps.
 
 ``make check-handoff`` reads the abstract and each corner's model into a
 small parent with a register driving every ``s_axis_tdata`` bit and a
@@ -71,27 +70,27 @@ register capturing every ``m_axis_tdata`` bit, on ``clk`` with the period and
 uncertainty of the ``func`` constraints. It fails when a pin of the LEF, the
 netlist and the Liberty is missing from another or has another direction,
 when an input is missing or cannot be read, or when a path misses. With the
-views of run 18 it gave these slacks, with ideal wires and clocks in the
+views of run 21 it gave these slacks, with ideal wires and clocks in the
 parent:
 
-.. list-table:: Parent-level slack, run 18 views (ps)
+.. list-table:: Parent-level slack, run 21 views (ps)
    :header-rows: 1
 
    * - Corner
      - ``s_axis_tdata`` setup / hold
      - ``m_axis_tdata`` setup / hold
    * - SS
-     - 567.6 / 290.0
-     - 666.3 / 178.1
+     - 665.5 / 205.5
+     - 665.5 / 197.2
    * - TT
-     - 716.0 / 199.1
-     - 776.6 / 119.8
+     - 783.5 / 147.0
+     - 785.5 / 137.9
    * - FF
-     - 794.9 / 146.5
-     - 840.3 / 81.5
+     - 849.4 / 111.7
+     - 847.6 / 96.0
 
 With an ideal clock, the timer takes the models' clock tree path (391 to
-559 ps at SS in run 17's models; not read out for run 18's) as the block's own clock latency and takes it out of the
+559 ps at SS in run 17's models; not read out for run 21's) as the block's own clock latency and takes it out of the
 block's arcs, so the slacks hold for a parent whose clock tree is balanced to
 the block's registers. Every SRAM arc in the models rests on the kit's
 typical-only SRAM Liberty, so all model figures are estimates.
@@ -101,15 +100,15 @@ Pins
 
 Signal pins are 0.024 um wide and 0.084 um deep, on M5 on the north and
 south edges and on M4 on the west and east edges. The table was printed by
-``make check-handoff`` from the abstract of run 18, whose pins lie where
-runs 14 and 17 put them. Positions are the pin
+``make check-handoff`` from the abstract of run 21, whose pins lie where
+runs 14, 17 and 18 put them. Positions are the pin
 centres in um along the edge, from the west corner on the north and south
 edges and from the south corner on the west and east edges. The bits of a bus
 are not in order along the edge, so take each bit's position from the LEF.
 A rebuild of the floorplan places the pins again on the same edges and
 layers.
 
-.. list-table:: Pins by edge, run 18 abstract
+.. list-table:: Pins by edge, run 21 abstract
    :header-rows: 1
    :widths: 12 30 8 8 42
 
@@ -182,11 +181,11 @@ Clocks and resets
 ``clk`` runs at 983.04 MHz (1017.25 ps) in ``func`` and at 100 MHz in
 ``shift``. ``pclk`` runs at 100 MHz in both modes and is asynchronous to
 ``clk``. Neither clock is divided or generated inside the block. The clock
-trees of run 18 reach the registers at these mean latencies from the ports.
+trees of run 21 reach the registers at these mean latencies from the ports.
 Balance your tree so that the parent's registers that exchange data with the
 block see about the same latency.
 
-.. list-table:: Mean clock latency at the registers, run 18 sign-off (ps)
+.. list-table:: Mean clock latency at the registers, run 21 sign-off (ps)
    :header-rows: 1
 
    * - Clock
@@ -194,15 +193,15 @@ block see about the same latency.
      - TT
      - FF
    * - ``clk``
-     - 571.0
-     - 418.6
-     - 331.9
+     - 317.7
+     - 242.1
+     - 199.2
    * - ``pclk``
-     - 143.9
-     - 105.8
-     - 84.0
+     - 140.8
+     - 103.6
+     - 82.3
 
-Port registers lie within 42.3 ps of the mean on ``clk`` at SS in ``func``
+Port registers lie within 31.0 ps of the mean on ``clk`` at SS in ``func``
 (the limit is 50.9 ps).
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
@@ -319,8 +318,8 @@ Scan
 ----
 
 The block has eight scan chains. Chains 0 to 6 hold the ``clk`` registers and
-chain 7 the ``pclk`` registers, so no chain changes clock. In run 19,
-clock-tree stage, chains 0 to 3 hold 1,985 flip-flops, chains 4 to 6 hold
+chain 7 the ``pclk`` registers, so no chain changes clock. In run 21's
+final netlist chains 0 to 3 hold 1,985 flip-flops, chains 4 to 6 hold
 1,984, and chain 7 holds 144.
 
 To shift, drive ``scan_en`` to 1 and run both clocks at 100 MHz. Change
@@ -332,7 +331,7 @@ inverted output. Each ``scan_out`` bit is its chain's end ANDed with
 cycle after reset. While ``scan_en`` is 1, every clock gate is open and every
 SRAM's enables are held low, so the SRAMs are neither read nor written.
 ``make scan-flush`` shifts a pattern through every chain of the netlist and
-passed on run 14.
+passed on run 21's final netlist (4,034 shift cycles, 18,236 bits compared).
 
 ``scan_en`` is timed only as a constant (0 in ``func`` and 1 in ``shift``).
 In run 19, clock-tree stage, it reaches the 14,036 scan flip-flops and the
@@ -352,8 +351,8 @@ straps from above.
 The block's static IR drop was analysed with its supply fed at bump sites on
 M9: a 50 um array per rail, VDD and VSS offset by 25 um in both directions,
 15 bumps a rail, each a 16 um pad feeding its rail's straps at points 2 um
-apart. At SS in ``func``, with 2 mW counted for each SRAM, run 18 gave
-2.94% on VDD and 2.69% on VSS, against the specification's 3% per rail.
+apart. At SS in ``func``, with 2 mW counted for each SRAM, run 21 gave
+2.94% on VDD and 2.68% on VSS, against the specification's 3% per rail.
 These figures are estimates, because the SRAM power rests on typical-only
 models.
 
@@ -362,34 +361,34 @@ The block's figure counts only from its M9 straps down, with the bump sites
 held at the full supply. Whatever your bumps, package and upper grid lose
 before the block's M9 comes on top. If the chip's limit at the cells is
 also 3%, the levels above the block get only what the block leaves, 0.06% on
-VDD with run 18's figures, so the block's share must then be set lower and
+VDD with run 21's figures, so the block's share must then be set lower and
 the block closed to it. If your bumps are sparser than the 50 um
 array or land elsewhere on the straps, the block's figure does not hold, and
 the block must be analysed again with your bump map.
 
 The project's power check (``make project-power``) gave these figures on
-the final database of run 18 with its extracted parasitics, from the
+the final database of run 21 with its extracted parasitics, from the
 testbench's full, partial and idle runs:
 
-.. list-table:: Standard-cell power, run 18 (mW)
+.. list-table:: Standard-cell power, run 21 (mW)
    :header-rows: 1
 
    * - Load
      - SS
      - TT
    * - Full
-     - 17.86
-     - 21.10
+     - 17.17
+     - 20.44
    * - Partial
-     - 4.67
-     - 4.56
+     - 4.57
+     - 4.62
    * - Idle
-     - 2.23
-     - 1.36
+     - 2.19
+     - 1.49
 
 The table leaves out the SRAMs (35.97, 9.58 and 1.05 mW at full, partial and
 idle load) and the beam stages, whose power follows the neighbour's traffic
-(6.20 mW at SS with the testbench's beam activity). All
+(6.58 mW at SS with the testbench's beam activity). All
 power figures rest on typical-only SRAM models and are estimates.
 
 Routing and keep-outs
@@ -402,7 +401,7 @@ routed over the outline on any layer.
 
 The abstract does not ensure that by itself. Its obstructions are the
 block's own shapes, which cover 97% of the outline on M9 and 94% on M8, but
-only 55% on M5 and 20% on M7 (run 14), so a chip router would find free
+only 33% on M5 and 18% on M7 (run 21, ``make abstract-cover``), so a chip router would find free
 tracks over the block. Put a routing blockage over the whole outline on M1 to
 M9 in your floorplan, and route to the pins from outside the outline on the
 pin's layer, M5 on the north and south edges and M4 on the west and east
@@ -426,7 +425,7 @@ are estimates:
 - the IR drop,
 - the power.
 
-The views of run 18 come from the signed-off database. The outline and the
+The views of run 21 come from the signed-off database. The outline and the
 pin names are fixed. The pin positions are placed
 again whenever the floorplan is rebuilt, within the same edge regions, so
 take them from the new abstract.

@@ -393,3 +393,15 @@ Not done
   global routing only.
 - No clock-tree picture was drawn for this run.
 - Stages after the route's fourth row ran once.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=21`` built the folder from the final database in
+the clone (manifest: 16 files, commit a6aa97a, clean tree). ``make
+check-views`` passed (806 arcs, every fast arc faster), ``make
+check-handoff`` passed at SS, TT and FF (the LEF, netlist and Liberty agree
+on 1,645 signal pins; the pins lie where run 18's did; parent slacks in the
+chapter Integration), ``make sdc-readback`` read setup +20.7 ps and hold
++14.5 ps at SS from the written ``func`` constraints, and ``make
+abstract-cover`` read 33.3% on M5, 17.7% on M7, 94.2% on M8 and 97.0% on M9.

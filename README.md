@@ -48,7 +48,7 @@ checks 6 of 6 passed (run 21's record). `runs/signoff.csv` and the power table c
 `clk` distribution planned from the floorplan (specification, section Clocking). Against run 18 it is better on
 setup, hold at every corner, port-register skew, power and cell area, and equal on IR drop, die area and throughput;
 its clock slew is worse (54.7 against 38.0 ps, within the limit of 60). The tag is on the commit that records the
-run. Its hand-off folder is `make handoff HANDOFF_RUN=21` on a build of that commit (@HANDOFFSTATE@).
+run. Its hand-off folder is `make handoff HANDOFF_RUN=21` on that build: its manifest names commit a6aa97a with a clean tree, and `make check-views`, `make check-handoff` (SS, TT and FF), `make sdc-readback` and `make abstract-cover` passed on it. The commits after a6aa97a change only the records and documents.
 
 Release 1.1 (tag `v1.1`, run 18, commit 346bbf4) stays buildable from its tag, as the flow of that commit. Runs 19
 and 20 did not sign off. Release 1.0 (tag `v1.0`, run 17) was not signed off.
