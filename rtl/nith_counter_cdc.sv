@@ -137,9 +137,11 @@ module nith_counter_cdc (
     .q   (req_seen)
   );
 
+  // Hold the acknowledge high in reset, so that a request pending at the
+  // reset is refused and the sender launches a fresh snapshot after it
   always_ff @(posedge pclk) begin
     if (prst) begin
-      ack <= 1'b0;
+      ack <= 1'b1;
     end else begin
       ack <= req_seen;
     end

@@ -159,9 +159,9 @@ module nith_detect #(
     assign set_mod_error[index] = mod_error;
   end
 
-  // Check the set handshake
+  // Check the set handshake outside scan shift
   always_ff @(posedge clk) begin
-    if (!rst && res_valid) begin
+    if (!rst && !scan_en && res_valid) begin
       assert (!set_valid[fill_pointer]) else $error("detect: result delivered without a free register set");
     end
   end

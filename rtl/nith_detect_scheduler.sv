@@ -263,9 +263,9 @@ module nith_detect_scheduler #(
     end
   end
 
-  // Check that stages run back to back
+  // Check that stages run back to back, outside scan shift
   always_ff @(posedge clk) begin
-    if (!rst && round_start && next_stage != 3'd0) begin
+    if (!rst && !scan_en && round_start && next_stage != 3'd0) begin
       assert (issuing && issue_phase == 4'd15) else $error("scheduler: stage %0d of group %0d does not follow its previous stage", next_stage, next_group);
     end
   end

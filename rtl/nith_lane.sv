@@ -600,15 +600,15 @@ module nith_lane #(
     partial[47:24] <= saturate_24(48'($signed(pair_imag)));
   end
 
-  // Check bank ports and symbol timing
+  // Check bank ports and symbol timing outside scan shift
   always_ff @(posedge clk) begin
-    if (!rst && bank_ren && bank_wen) begin
+    if (!rst && !scan_en && bank_ren && bank_wen) begin
       assert (bank_raddr != bank_waddr) else $error("lane %0d: bank address %0d read and written in one cycle", LANE, bank_raddr);
     end
-    if (!rst && writeback_now) begin
+    if (!rst && !scan_en && writeback_now) begin
       assert (!load_write) else $error("lane %0d: load write in a write-back cycle", LANE);
     end
-    if (!rst && symbol_valid) begin
+    if (!rst && !scan_en && symbol_valid) begin
       for (int stage = 0; stage < 9; stage++) begin
         if (token_valid[stage]) begin
           assert (token[stage].slot != symbol_slot) else $error("lane %0d: symbol of RE slot %0d arrives after the slot is read again", LANE, symbol_slot);
