@@ -99,10 +99,11 @@ second reading of the plan.
        make idle about 18% of full load.
      - medium
      - Power ratios at SS 100 C and TT. A root clock gate closes the core tree
-       when idle. SLVT near 10% of cells. Beam stages excluded from the power
+       when idle. SLVT only on paths under 20 ps of setup (110 cells, 0.10%,
+       in release 1.2). Beam stages excluded from the power
        and gating figures.
-     - The project's power script on the final netlist for the ``full``,
-       ``partial`` and ``idle`` runs, and the SLVT count. Not run yet.
+     - The power check on the final database for the ``full``, ``partial``
+       and ``idle`` runs (runs 18 and 21), and the SLVT share check.
    * - R10
      - The output buffer has 521 pins on one 46.8 um edge. About 520 wrapper
        flops and their hold buffers fill 61% of a 14 um channel, and the pin
@@ -148,10 +149,10 @@ second reading of the plan.
        active across the reset (``core_reset``, ``apb_reset``).
    * - R14
      - A framing-error flag in the output header of its own PRB: the error is
-       known only when the PRB's last input beat is taken, which needs free
-       group buffers, which need detection, which needs free output-buffer
-       slots, which need the header to have been sent. The output stalls for
-       good.
+       known only when the input stage reaches the PRB's last beat, which
+       needs free group buffers, which need detection, which needs free
+       output-buffer slots, which need the header to have been sent. The
+       output stalls for good.
      - high
      - Framing errors are reported by counter and interrupt only. The output
        header carries the modulation-code error, which is known from the

@@ -224,21 +224,24 @@ The path from each reset pin to the first synchronizer stage is bounded at
        ends without its ``tlast``, and the demapper must discard it. The
        counters clear and the ``pclk`` copies follow at the next transfer.
        The beam pipe has no reset and keeps running.
-     - ``s_axis_tready`` is low until the second ``clk`` cycle after the
-       reset ends, then rises if ``CTRL.ENABLE`` is 1. A header offered from
-       the first cycle on is taken when it rises. The source must restart at a
-       PRB boundary.
+     - If ``CTRL.ENABLE`` is 1, ``s_axis_tready`` rises at the first ``clk``
+       edge after the reset ends, so a header can be taken from the second.
+       The source must restart at a PRB boundary.
    * - ``presetn``
      - The registers take their reset values. ``CTRL.ENABLE`` resets to 1, so
        traffic on ``clk`` goes on. The counter copies read 0 until the next
-       transfer, at most about 10 ``pclk`` periods later.
+       transfer, which carries the true counts.
      - An access whose setup phase lies in the first ``pclk`` cycle after the
        reset ends completes normally, with one wait state.
 
 ``s_axis_tready``, ``m_axis_tvalid`` and ``apb_pready`` are cleared one cycle
 before their domain's reset takes effect, so no port takes or offers a
 transfer while the logic behind it is in reset. The details are in the
-chapter Interface (section Resets).
+chapter Interface (section Resets). After a reset of either domain the counter
+copies are true within 12 ``pclk`` periods after the reset ends.
+
+``pclk`` may stop between APB accesses. The counter copies are true within 12
+``pclk`` periods after it runs again.
 
 Port budgets
 ------------

@@ -300,19 +300,23 @@ previous PRB, when no working-bank buffer is free, and in every cycle in
 which the bank write port is busy with a write-back. Sustained throughput is
 given in the specification (section Throughput).
 
-When no PRB is in flight and ``s_axis_tvalid`` has been low for 16 cycles,
-the block stops its core clock to save power, and ``s_axis_tready`` is low
-while it sleeps. A beat offered then wakes the block, and ``s_axis_tready``
-rises within 4 cycles of ``s_axis_tvalid``. With ``CTRL.ENABLE`` at 0 an
-offered header does not wake the block.
+When no PRB is in flight, the block stops its core clock to save power.
+``s_axis_tready`` falls at the 17th ``clk`` edge after the handshake of the
+last output beat, or after the end of a core reset, when no beat is taken in
+that time, and stays low while the block sleeps. A beat offered then wakes
+the block, which takes it at the latest at the third ``clk`` edge at which
+``s_axis_tvalid`` is high. With ``CTRL.ENABLE`` at 0 an offered header does
+not wake the block.
 
 Registers
 ---------
 
 The APB register file runs on ``pclk``. Every access takes one wait state:
-``apb_pready`` is high in the second access cycle. Reads of unmapped
-addresses return 0 with ``apb_pslverr`` high, and writes to them are ignored
-with ``apb_pslverr`` high. Writes to read-only registers are ignored without
+``apb_pready`` is high in the second access cycle. A write takes effect at
+the edge at which ``apb_pready`` rises, and a read returns the registers as
+they were before that edge. Reads of unmapped addresses return 0 with
+``apb_pslverr`` high, and writes to them are ignored with ``apb_pslverr``
+high. Writes to read-only registers are ignored without
 an error.
 
 .. list-table::
@@ -329,13 +333,14 @@ an error.
      - RW
      - 0x00000001
      - bit 0 ``ENABLE``: when 0, no new PRB is taken. A PRB already begun
-       completes.
+       completes. From the ``pclk`` edge that completes a write,
+       ``s_axis_tready`` follows the new value.
    * - 0x004
      - ``STATUS``
      - RO
      - 0
      - bit 0 ``BUSY``: a PRB is between its header and its last output beat,
-       seen through a two-flop synchronizer
+       at most 4 ``pclk`` periods late
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
@@ -368,19 +373,28 @@ an error.
      - 0x4E534943
      - Block identifier
 
+Bits without a name read as 0, and writes to them are ignored.
+
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set together with its
 bit of ``IRQ_ENABLE``. It comes from a flop, one ``pclk`` cycle after the
 status changes.
 
-A framing error is counted when the PRB's last input beat is taken, and a
-modulation-code error when its header is taken. ``PRB_COUNT`` counts at the
-handshake of the PRB's last output beat. Because the status bits follow the
-copies, a reset of either domain alone, which moves a copy, can set them.
+A framing error is counted when the input stage reaches the beat that ends
+the PRB, and a modulation-code error when it reaches the header. The input
+stage holds up to two beats that the port has taken, so a count can follow
+the handshake by as long as detection and the output stream hold the input
+stage back. It always comes before the PRB's first output beat for a
+modulation-code error and before its last output beat for a framing error.
+``PRB_COUNT`` counts at the handshake of the PRB's last output beat. Because
+the status bits follow the copies, a reset of either domain alone, which
+moves a copy, can set them.
 
 The counters are kept in the ``clk`` domain and copied to ``pclk`` by a
 request and acknowledge handshake that repeats continuously on the ungated
-core clock, so a copy is never more than about 10 ``pclk`` periods old, even
-when the block is idle. The three copies are taken together in one transfer.
+core clock, so a copy is never more than 12 ``pclk`` periods old, even when
+the block is idle. After a reset of either domain the copies are true within
+12 ``pclk`` periods after the reset ends. The three copies are taken together
+in one transfer.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -433,17 +447,16 @@ Reset of ``clk`` alone
   restart at a PRB boundary.
 - The counters clear to 0. The ``pclk`` copies follow at the next transfer.
 - The beam pipe has no reset and keeps running.
-- A header offered from the first cycle after the reset ends is taken.
-  ``s_axis_tready`` rises in the second cycle after the reset ends, if
-  ``CTRL.ENABLE`` is 1.
+- If ``CTRL.ENABLE`` is 1, ``s_axis_tready`` rises at the first ``clk`` edge
+  after the reset ends, so a header can be taken from the second.
 
 Reset of ``pclk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - The registers take their reset values. ``CTRL.ENABLE`` resets to 1, so
   traffic in the ``clk`` domain goes on undisturbed.
-- The counter copies read 0 until the next transfer, at most about 10
-  ``pclk`` periods after the reset ends, which restores the true counts.
+- The counter copies read 0 until the next transfer, which carries the true
+  counts.
 - An access whose setup phase lies in the first cycle after the reset ends
   completes normally, with one wait state.
 

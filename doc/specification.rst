@@ -65,14 +65,16 @@ Data flow
      - Carries the 512-bit beamspace bus from the west edge to the east edge
        through exactly two register stages, with no other connection.
 
-The parameter ``LANES`` (default 4) sets the lane count. Lane l owns the layers
-j with j mod 4 = l, so each lane handles layers l and l+4 of every RE, one per
-cycle, and an RE-stage takes a slot of 2 cycles.
+The parameter ``LANES`` (default 4) sets the lane count. Lane l handles layers
+l and l+4 of every RE, one per cycle, and an RE-stage takes a slot of 2 cycles.
+Only ``LANES = 4`` is supported. Other values build, but a lane then sums
+layers l and l + ``LANES``, which is not bit-exact to the model.
 
-Only ``LANES = 4`` meets the requirement. Three lanes would need 24 cycles per
-eight-layer RE, 3,456 cycles per PRB before the factor engine runs, against the
-3,601 cycles that a PRB may take. Five or six lanes still need 2-cycle slots,
-because a lane handles two layers, so they add area without throughput.
+Four lanes are also the only count that meets the requirement. Three lanes
+would need 24 cycles per eight-layer RE, 3,456 cycles per PRB before the factor
+engine runs, against the 3,601 cycles that a PRB may take. Five or six lanes
+still need 2-cycle slots, because a lane handles two layers, so they add area
+without throughput.
 
 Algorithm
 ---------
@@ -312,11 +314,14 @@ in the group (3 bits) and the half (layer l or l+4). A bank word holds a 24-bit
 real part in bits 23:0 and a 24-bit imaginary part in bits 47:24. An output
 buffer address is the group slot (3 bits) and the layer (3 bits).
 
-The stream is serialized per PRB, so at most two PRBs are live: one whose
-groups are detected and the next, whose header and factorization run while
-the last groups of the first are detected. The layer count, modulations,
-order and SINR of a PRB are therefore held in two register sets, which switch
-at the PRB boundary (design review R3). A set is released after its PRB's last
+The stream is serialized per PRB, so at most two PRBs are live in detection:
+one whose groups are detected and the next, whose header and factorization
+run while the last groups of the first are detected. The layer count,
+modulations, order and SINR of a PRB are therefore held in two register sets,
+which switch at the PRB boundary (design review R3). A set is released after
+its PRB's last output beat. The port can run further ahead, because the input
+stage holds up to two beats that the port has taken. Behind a PRB cut short,
+the port can take the header of a third PRB before the first one's last
 output beat.
 
 Each RAM sits behind a wrapper with registered inputs and outputs, which
@@ -433,7 +438,7 @@ no chain ends on a first stage. The stitched block of run 05 has seven
 In ``func`` the scan ports carry nothing that is sampled outside, so they
 get a token budget of 100 ps that only keeps their paths timed.
 
-The standard-cell power of run 18's final database (after the threshold-voltage
+The standard-cell power of run 21's final database (after the threshold-voltage
 stage) at the three loads is below, with the testbench's activity and extracted
 parasitics. Every figure
 resting on the SRAM models is an estimate, because their Liberty views are
@@ -672,12 +677,13 @@ Timing plan
 Every RAM input and output is registered. The filter multiplier has three
 register stages and the bias multiplier three, with the shift in a stage of
 its own. Flip-flops and clock buffers are LVT. Other cells may be RVT, LVT or
-SLVT as slack allows, with SLVT held near 10% of cells, well inside the 35%
-limit, because its leakage at SS 100 C is about six times that of LVT.
-Synthesis and the stages up to the ECO use LVT only. The threshold-voltage
-stage then swaps logic cells to RVT, in tiers of falling setup slack from 400
-to 45 ps, keeping each swap only where the cell's paths keep 25 ps of setup
-at SS on the extraction, and to SLVT on paths under 20 ps. The flow's
+SLVT as slack allows. Synthesis and the stages up to the ECO use LVT only.
+The threshold-voltage stage then swaps logic cells to RVT, in tiers of falling
+setup slack from 400 to 45 ps, keeping each swap only where the cell's paths
+keep 25 ps of setup at SS on the extraction. It takes SLVT only on paths under
+20 ps of setup, and for at most 10% of the cells, because SLVT leakage at SS
+100 C is about six times that of LVT. Release 1.2 (run 21) has 110 SLVT cells
+(0.10%), well inside the 35% limit. The flow's
 extraction read the same setup and hold at SS as sign-off's in runs 19 and 20,
 so the 25 ps is margin, not a correction. A hold ECO after the swap puts the
 kit's hold cells in front of any endpoint left under 6 ps of hold at SS, TT or
