@@ -49,7 +49,8 @@
       "+test=framing",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb"
+      "+test=apb",
+      "+test=scan_shift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -90,10 +90,15 @@ second reading of the plan.
        APB reset alone can leave a counter reading 0 until the next event.
      - medium
      - The handshake repeats continuously. After its reset the sender waits
-       for the acknowledge to be low and for 4 ``pclk`` periods.
-     - APB reset alone and core reset alone while counters change, then reads
-       of every counter against the testbench's own count (``core_reset``,
-       ``apb_reset``).
+       for the acknowledge to be low and for 4 ``pclk`` periods. In its own
+       reset the receiver holds the acknowledge high, so a request pending at
+       the reset is refused and the first transfer after it carries a fresh
+       snapshot.
+     - ``apb_reset``: ten APB resets of 8 to 20 ``pclk`` periods in which a
+       count changes, each followed by reads from the first access after the
+       reset that accept only 0 or the true count. ``core_reset``: core
+       resets in traffic and in idle, then reads of every counter against
+       the testbench's own count.
    * - R9
      - Idle power at SS 100 C: with 35% SLVT, leakage and the clock trunk
        make idle about 18% of full load.

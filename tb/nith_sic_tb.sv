@@ -20,13 +20,18 @@ module nith_sic_tb;
   localparam int SLEEP_LATENCY = 4;
   localparam int WAKE_CYCLES = 4;
 
-  // Counter copies may lag by about 10 pclk periods. Allow 12, because that bound is only approximate.
+  // Counter copies are at most 12 pclk periods old
   localparam int COPY_AGE_PCLK = 12;
 
   // APB clock, with a phase that never lines up with clk for long
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_PHASE = 3.271;
   localparam real PCLK_DRIVE = 2.0;
+
+  // Scan shift runs both clocks at 100 MHz
+  localparam real SHIFT_PERIOD = 10.0;
+  localparam int SHIFT_CYCLES = 1000;
+  localparam int SHIFT_ROUNDS = 3;
 
   // Register map
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -105,6 +110,9 @@ module nith_sic_tb;
   string test_name = "";
   string case_name = "";
   real clk_period = 1.01725;
+  real clk_run_period = 1.01725;
+  bit clocks_stopped = 1'b0;
+  bit shifting = 1'b0;
   real clk_main = 0.1;
   real clk_drive = 0.2;
   int unsigned seed = 1;
@@ -162,6 +170,7 @@ module nith_sic_tb;
   logic [255:0] data_seen = '0;
   int output_ready_percent = 100;
   bit output_hold = 1'b0;
+  bit output_hold_last = 1'b0;
   bit output_alternate = 1'b0;
   bit stall_patterns = 1'b0;
   int prbs_done = 0;
@@ -413,6 +422,19 @@ module nith_sic_tb;
         return 1'b1;
       end
       if (history_time[id][i] <= window_start) begin
+        break;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // After an APB reset alone a copy may show only a value that the counter held once the reset had ended
+  function automatic bit copy_since(input int id, input int value, input realtime since, input realtime sampled);
+    for (int i = history_size[id] - 1; i >= 0; i--) begin
+      if (history_time[id][i] <= sampled && value == history_value[id][i]) begin
+        return 1'b1;
+      end
+      if (history_time[id][i] <= since) begin
         break;
       end
     end
@@ -686,6 +708,8 @@ module nith_sic_tb;
   function automatic void drive_output_ready();
     if (output_hold) begin
       m_axis_tready = 1'b0;
+    end else if (output_hold_last && output_queue.size() > 0 && output_beat == prb_output_length[output_queue[0]] - 1) begin
+      m_axis_tready = 1'b0;
     end else if (output_alternate) begin
       m_axis_tready = !m_axis_tready;
     end else if (output_ready_percent >= 100) begin
@@ -756,7 +780,9 @@ module nith_sic_tb;
         check_core_ports(output_taken);
       end
       check_sleep(valid_at_edge);
-      check_beam();
+      if (!shifting) begin
+        check_beam();
+      end
       if (!core_sync_before[2] && core_sync[2]) begin
         enter_core_reset();
       end
@@ -1251,6 +1277,127 @@ module nith_sic_tb;
     write_irq(ADDR_IRQ_STATUS, 32'h3, 1'b1, 1'b0, "irq after clearing the bits set by the APB reset");
   endtask
 
+  // Reset the APB domain alone while the held output beat is taken, then read one copy back to back
+  task automatic reset_apb_counting(input int low_periods, input int beat_period, input int id, input int next_prb);
+    logic [31:0] data;
+    bit error;
+    realtime sampled;
+    int prb_before;
+    int headers;
+    int reads;
+    int waited;
+    bit restored;
+    string values;
+    prb_before = count[COUNT_PRB];
+    headers = headers_taken;
+    poll_enable = 1'b0;
+    apb_acquire();
+    $display("%0.1f ns  presetn low for %0d pclk cycles, the held beat released after %0d, PRB_COUNT %0d",
+             $realtime, low_periods, beat_period, prb_before);
+
+    // Release the beat and offer the next header inside the reset
+    presetn = 1'b0;
+    for (int period = 0; period < low_periods; period++) begin
+      if (period == beat_period) begin
+        output_hold_last = 1'b0;
+        if (next_prb >= 0) begin
+          send_queue.push_back(next_prb);
+        end
+      end
+      apb_step();
+      if (period == beat_period) begin
+        output_hold_last = 1'b1;
+        if (!apb_sync[2] || count[COUNT_PRB] != prb_before + 1) begin
+          fail("the held beat was not taken while the APB domain was in reset, the test point was missed");
+        end
+      end
+    end
+    if (next_prb >= 0 && headers_taken != headers + 1) begin
+      fail("the next header was not taken while the APB domain was in reset, the test point was missed");
+    end
+    presetn = 1'b1;
+    do begin
+      apb_step();
+    end while (apb_sync[2]);
+    apb_reset_end_time = pclk_edge_time;
+
+    // Read from the first cycle after the reset
+    restored = 1'b0;
+    values = "";
+    reads = 0;
+    do begin
+      apb_transfer(1'b0, counter_address[id], '0, data, error, sampled);
+      reads++;
+      counter_reads++;
+      values = {values, $sformatf(" %0d", data)};
+      if (error) begin
+        fail($sformatf("apb_pslverr on a read of %s after the APB reset", counter_name[id]));
+      end
+      if (copy_since(id, int'(data), apb_reset_end_time, sampled)) begin
+        restored = 1'b1;
+      end else if (data != 0 || restored) begin
+        fail($sformatf("%s reads %0d in read %0d after the APB reset, expected 0 before the next transfer and %0d after it (reads%s)",
+                       counter_name[id], data, reads, count[id], values));
+      end
+      waited = int'(($realtime - apb_reset_end_time) / PCLK_PERIOD);
+    end while (waited < COPY_AGE_PCLK + 3);
+    apb_busy = 1'b0;
+    if (!restored) begin
+      fail($sformatf("%s still reads 0 %0d pclk periods after the APB reset, expected %0d", counter_name[id], waited, count[id]));
+    end
+    $display("%0.1f ns  check %s after the APB reset: reads%s, true count %0d", $realtime, counter_name[id], values, count[id]);
+  endtask
+
+  task automatic test_apb_reset_count();
+    int low_periods [10] = '{8, 10, 12, 14, 16, 18, 20, 11, 13, 9};
+    int beat_periods [10] = '{5, 3, 9, 12, 6, 15, 19, 7, 4, 8};
+    int read_ids [10] = '{COUNT_PRB, COUNT_MOD, COUNT_PRB, COUNT_FRAME, COUNT_PRB, COUNT_MOD, COUNT_PRB, COUNT_FRAME, COUNT_PRB,
+                          COUNT_PRB};
+    int next_prbs [10];
+    int clean;
+    int coded;
+    int framed;
+    int done;
+    clean = find_prb(1'b0, 1'b0);
+    coded = find_prb(1'b0, 1'b1);
+    framed = find_prb(1'b1, 1'b0);
+    if (prb_input_length[framed] != 1) begin
+      fail($sformatf("case %s PRB %0d is not a one-beat PRB with tlast on its header", case_name, framed));
+    end
+
+    // Send the PRB whose header inside each reset moves MOD_ERR_COUNT or, with its one beat, FRAME_ERR_COUNT
+    next_prbs = '{coded, coded, framed, framed, coded, coded, framed, framed, coded, -1};
+
+    // Check the whole case, since the rounds below send some of its PRBs again
+    wait_drained();
+    check_case_totals();
+    whole_case = 1'b0;
+
+    // Count one more PRB first, so that a stale copy differs from the 0 of the reset
+    done = prbs_done;
+    send_queue.push_back(clean);
+    send_queue.push_back(coded);
+    while (prbs_done < done + 1) begin
+      clk_step();
+    end
+    output_hold_last = 1'b1;
+
+    for (int i = 0; i < $size(low_periods); i++) begin
+      while (!(valid_seen && current_prb < 0 && output_queue.size() == 1
+               && output_beat == prb_output_length[output_queue[0]] - 1)) begin
+        clk_step();
+      end
+      reset_apb_counting(low_periods[i], beat_periods[i], read_ids[i], next_prbs[i]);
+      expect_counters($sformatf("after APB reset %0d", i + 1));
+    end
+    output_hold_last = 1'b0;
+    wait_drained();
+
+    // Clear the status bits set by the returning copies
+    write_register(ADDR_IRQ_STATUS, 32'h3);
+    expect_register(ADDR_IRQ_STATUS, 32'h0, 32'h3, "IRQ_STATUS cleared after the APB resets");
+  endtask
+
   task automatic test_apb();
     int clean;
     int framed;
@@ -1444,6 +1591,76 @@ module nith_sic_tb;
     output_alternate = 1'b0;
   endtask
 
+  // Park both clocks low
+  task automatic stop_clocks();
+    clocks_stopped = 1'b1;
+    #(2.0 * PCLK_PERIOD);
+  endtask
+
+  // Shift with both clocks at 100 MHz. The port checks stop, since the outputs carry chain data in a netlist.
+  task automatic shift_chains(input int cycles);
+    stop_clocks();
+    core_checks = 1'b0;
+    apb_checks = 1'b0;
+    shifting = 1'b1;
+    scan_en = 1'b1;
+    clk_run_period = SHIFT_PERIOD;
+    clocks_stopped = 1'b0;
+
+    // Change scan_in a quarter period after each clk edge, away from the pclk edges
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      #(SHIFT_PERIOD / 4.0);
+      scan_in = 8'(next_random(test_random));
+    end
+
+    stop_clocks();
+    scan_en = 1'b0;
+    scan_in = '0;
+    shifting = 1'b0;
+    beam_cycles = 0;
+    clk_run_period = clk_period;
+    clocks_stopped = 1'b0;
+  endtask
+
+  // Pulse rst_n while the APB domain is still in reset. CTRL.ENABLE is then 1 when the core leaves its reset, and the
+  // first transfer after the APB reset carries the cleared counts, so no IRQ_STATUS bit is set.
+  task automatic reset_after_shift();
+    apb_step();
+    presetn = 1'b0;
+    repeat (4) apb_step();
+    presetn = 1'b1;
+    clk_step();
+    rst_n = 1'b0;
+    clk_wait(4);
+    rst_n = 1'b1;
+    while (core_sync != 3'b000 || apb_sync != 3'b000) begin
+      clk_step();
+    end
+    clk_wait(4);
+    $display("%0.1f ns  presetn low for 4 pclk cycles, rst_n low for 4 clk cycles inside the APB reset", $realtime);
+  endtask
+
+  task automatic test_scan_shift();
+    int shift_prbs [SHIFT_ROUNDS] = '{1, 4, 5};
+
+    // Send the one-layer PRB before the first shift
+    send_queue.push_back(2);
+    wait_drained();
+    expect_counters("before scan shift");
+
+    // Shift, reset both domains and send one PRB of 4, 2 and 3 layers
+    for (int round = 0; round < SHIFT_ROUNDS; round++) begin
+      $display("%0.1f ns  scan shift %0d: scan_en 1, both clocks at 100 MHz for %0d cycles", $realtime, round + 1, SHIFT_CYCLES);
+      shift_chains(SHIFT_CYCLES);
+      $display("%0.1f ns  scan shift %0d done: scan_en 0, clk period %0.5f ns", $realtime, round + 1, clk_period);
+      reset_after_shift();
+      send_queue.push_back(shift_prbs[round]);
+      wait_drained();
+      expect_counters($sformatf("after scan shift %0d", round + 1));
+    end
+  endtask
+
   // Final checks and summary
   task automatic finish_run();
     wait_drained();
@@ -1498,17 +1715,24 @@ module nith_sic_tb;
     test_random = (seed == 0) ? 1 : seed;
     $display("run %s, clk period %0.5f ns, pclk period %0.1f ns, seed %0d", test_name, clk_period, PCLK_PERIOD, seed);
 
-    // Start the clocks
+    // Start the clocks, each of which parks low while clocks_stopped is set
+    clk_run_period = clk_period;
     fork
       forever begin
-        #(clk_period / 2.0);
-        clk = !clk;
+        #(clk_run_period / 2.0);
+        clk = 1'b1;
+        #(clk_run_period / 2.0);
+        clk = 1'b0;
+        wait (!clocks_stopped);
       end
       begin
         #(PCLK_PHASE);
         forever begin
-          pclk = !pclk;
+          pclk = 1'b1;
           #(PCLK_PERIOD / 2.0);
+          pclk = 1'b0;
+          #(PCLK_PERIOD / 2.0);
+          wait (!clocks_stopped);
         end
       end
     join_none
@@ -1526,6 +1750,7 @@ module nith_sic_tb;
       "apb_reset": begin case_name = "framing"; watchdog_us = 150.0; end
       "apb": begin case_name = "framing"; watchdog_us = 200.0; end
       "backpressure": begin case_name = "mixed"; watchdog_us = 200.0; end
+      "scan_shift": begin case_name = "mixed"; watchdog_us = 100.0; end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (case_name != "") begin
@@ -1557,9 +1782,13 @@ module nith_sic_tb;
       end
       "framing": test_framing();
       "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
+      "apb_reset": begin
+        test_apb_reset();
+        test_apb_reset_count();
+      end
       "apb": test_apb();
       "backpressure": test_backpressure();
+      "scan_shift": test_scan_shift();
       default: ;
     endcase
     finish_run();
