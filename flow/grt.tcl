@@ -114,10 +114,15 @@ global_route -end_incremental -congestion_report_file $report_dir/grt_congestion
 # The 35 slew misses of run 17's sign-off (one BUFx10 net of 43 loads, 0.391 ns at SS) were on run 17's global-route
 # database already, at 0.399 ns on these estimates: the first repair above had passed, and the repairs after it left
 # the net so. (scan_en free, as above)
+# Bar the hold buffers again, because this repair otherwise takes them as fanout and slew buffers: in run 22's first
+# start it put an HB3xp67 on a split of lanes[0].operand_w_imag[13] and strung eight slew buffers behind it, and setup
+# fell from -37.3 ps after the setup repair to -228.4 ps on lane 0's product registers.
 estimate_parasitics -global_routing
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair_final.rpt
