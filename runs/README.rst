@@ -212,6 +212,15 @@ run 11.
      - 0
      - 0 after row 9 (50,877 after row 0, 15,293 after row 3); DRC and LVS clean
      - 16,361
+   * - 22 mended counter crossing and scan-mode checks; HB cells barred in the second slew repair; stopped in the ECO's route on clock slew at the copies of the root gate
+     - eca0faa / eb0e6a0 (first start to global routing: 78d8fa7)
+     - ECO (its route stopped in the second pass)
+     - -92.7 (route extracted, before the ECO's repairs)
+     - -3.5
+     - -3.2 (SS, route extracted)
+     - 0
+     - 0 after row 9 (50,058 after row 0, 14,381 after row 3)
+     - not measured
 
 Release figures
 ---------------
@@ -294,6 +303,15 @@ changes). The scaled inverse saturates on badly conditioned Grams at high
 SNR (design review R15). The symbol reaches the lanes exactly at the end of
 the 14-cycle loop window, with one cycle to spare before use
 (specification, section SIC schedule and loop).
+
+The testbench's ``fail`` ends the simulation with ``$finish``, but the
+calling process runs on until it next waits, so a failing run can print
+further check lines after its ``BENCH FAIL`` line (the sign-off command
+fails the run on that line). No run checks that ``scan_out`` is 0 outside
+shift. The ``scan_shift`` run meets the RTL's own checks only on the RTL: on
+the netlists and under mutants it judges only the traffic after the resets,
+and it cannot show that the clock gates are open or that the SRAMs are left
+alone in shift.
 
 The clock tree builder leaves clock-gate branches up to 80 ps apart at SS.
 The flow delays early gates with BUFx2 to the 90th-percentile arrival, which

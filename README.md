@@ -14,14 +14,21 @@ and its chapters Interface, Arithmetic, Design review and Integration are in `do
 ## Results
 
 Figures are from run 21, release 1.2 (RTL commit 5c0c867, flow commit a6aa97a), with release 1.1's (run 18) beside
-them. Figures that rest on the typical-only SRAM models are estimates. The figures by stage are in run 21's record.
+them, except for the testbench rows, which are from the current RTL and testbench. Figures that rest on the
+typical-only SRAM models are estimates. The figures by stage are in run 21's record.
+
+The current RTL (commit eca0faa) mends two faults of the RTL that releases 1.1 and 1.2 were built from: after a reset
+of `pclk` alone, the first counter transfer carried a snapshot taken during the reset, and the RTL's own checks stopped
+a simulation in scan shift. Its layout (run 22) has not been signed off. It stopped in the ECO, because the copies of
+the root gate that hang directly on a long spoke have up to 318.9 ps of clock slew at TT against the limit of 60 ps
+(run 22's record).
 
 | Target | Limit | Run 21 (1.2) | Run 18 (1.1) | State |
 |---|---|---|---|---|
 | Throughput, eight-layer PRBs back to back | at most 3,600 cycles per PRB | 2,829 cycles | 2,829 | met |
-| Bit-exact output against the model | every beat | every beat on the RTL and the netlists (22 of 22) | the same | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | check passed (testbench locked, run 18: 29 of 30, 18 of 20) | 29 of 30, 18 of 20 | met |
-| Line and branch coverage | 90% | check passed (run 18: 99.4% and 98.1%) | 99.4% and 98.1% | met |
+| Bit-exact output against the model | every beat | every beat of 12 runs on the current RTL; the netlists of run 21 (22 of 22 with the 11 runs of its testbench) | the same | met on the RTL, netlists of the current RTL not run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (current RTL and testbench) | 29 of 30, 18 of 20 | met |
+| Line and branch coverage | 90% | 99.7% and 99.0% (current RTL and testbench) | 99.4% and 98.1% | met |
 | Setup and hold at sign-off, 5% OCV | no violation | setup +20.7 ps at SS, hold +6.1 ps at FF | +12.1 and +5.9 ps | met |
 | Clock slew | at most 60 ps | 54.7 ps at TT | 38.0 ps | met, worse than 1.1 |
 | Port-register skew | at most 50.9 ps | 31.0 ps | 42.3 ps | met |
@@ -49,6 +56,9 @@ checks 6 of 6 passed (run 21's record). `runs/signoff.csv` and the power table c
 setup, hold at every corner, port-register skew, power and cell area, and equal on IR drop, die area and throughput;
 its clock slew is worse (54.7 against 38.0 ps, within the limit of 60). The tag is on the commit that records the
 run. Its hand-off folder is `make handoff HANDOFF_RUN=21` on that build: its manifest names commit a6aa97a with a clean tree, and `make check-views`, `make check-handoff` (SS, TT and FF), `make sdc-readback` and `make abstract-cover` passed on it. The commits after a6aa97a change only the records and documents.
+
+Release 1.2 was built from the RTL before the mend of commit eca0faa (see Results), so it carries both faults. No
+layout of the current RTL has been signed off.
 
 Release 1.1 (tag `v1.1`, run 18, commit 346bbf4) stays buildable from its tag, as the flow of that commit. Runs 19
 and 20 did not sign off. Release 1.0 (tag `v1.0`, run 17) was not signed off.
@@ -106,7 +116,10 @@ is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/nith_si
 These are weak or not yet measured. Runs, section Open weaknesses, and run 21's record give each with the runs that
 showed it.
 
-- Three mutants survive, with no test that the ports can show; the testbench is locked for this release.
+- The layout of the current RTL is not signed off. In run 22 the copies of the root gate that a spoke drives directly
+  from the hub reached up to 318.9 ps of clock slew at TT (110 of 201 over 60 ps), and five of them stayed over the
+  320 ps slew limit at SS after the ECO's sizing.
+- Three mutants survive, with no test that the ports can show.
 - The scaled inverse saturates on badly conditioned Grams at high SNR (design review R15).
 - The SIC loop's symbol reaches the lanes exactly at the end of the 14-cycle window.
 - Planned clock targets missed after three recorded attempts (runs 19, 20 and 21 with its trials): 6,419 hold buffers
@@ -114,7 +127,8 @@ showed it.
   the spread from 5 to 95% (52.9 ps against 40; run 20: 42.4) and the lane-1 pair's shared levels (6 of 9
   against 7). Each is a row of `signoff/pending`. The tree is balanced at SS, and its
   groups part again at FF.
-- Clock slew at TT is 54.7 ps (run 18: 38.0, limit 60), at `factor.a1_re[7]`; the cause was not analysed.
+- Clock slew at TT in release 1.2 is 54.7 ps (run 18: 38.0, limit 60), at `factor.a1_re[7]`. Run 22 showed the cause:
+  spokes that drive the copies of the root gate without a tap buffer (above).
 - The ECO's hold repair can leave an endpoint that its later slew sizing and routing move: in run 21 the hold ECO
   stage after the threshold-voltage swap mended three (one scan-in port link at -9.6 ps at SS).
 - The ECO repairs setup by sizing only, and runs on glibc's malloc; the router needs up to 44 GB.
