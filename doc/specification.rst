@@ -567,9 +567,11 @@ placement, by query, in the following order.
    buffer at the centre of the core. The hub drives one spoke for each tap.
    A unit's loads form one tap, or one for each part where they span more than
    100 um, so that no tap net crosses the die.
-#. A spoke ends on the unit's copies of the root gate, or on a tap buffer at
-   the centre of its registers where it has free-running registers (the beam
-   strips and the counters).
+#. Every spoke ends on a tap buffer at the centre of its loads: the unit's
+   copies of the root gate and its free-running registers (the beam strips
+   and the counters). Spokes that drove the copies straight from the hub
+   gave them up to 318.9 ps of clock slew at TT in run 22, where one spoke
+   reached 15 copies 100 um away.
 #. The loads of every tap buffer and unit gate are clustered bottom up: a
    buffer at the centre of every group of at most 24 loads within 30 um, then
    of at most 8 buffers within 60 um, until the driver's loads fit one group.
@@ -597,9 +599,9 @@ placement, by query, in the following order.
    * - Spoke driver, one per tap
      - BUFx16f
      - at the hub
-   * - Tap buffer (beam strips, counters)
+   * - Tap buffer, one per spoke
      - BUFx16f
-     - centre of the tap's registers
+     - centre of the tap's loads
    * - Copy of the root gate
      - ICGx4
      - centre of its loads

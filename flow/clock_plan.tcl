@@ -335,8 +335,10 @@ set hub_net [add_clock_buffer $trunk_root_master clock_trunk_hub $hub_x $hub_y $
 set trunk_nets [list $clock_port_net $trunk_net $hub_net]
 [[$block findInst clock_trunk_root] findITerm A] disconnect
 
-# Give each region a spoke from the hub, which drives its copies of the root gate
-# Free-running registers (the beam strips, the counters' handshake) hang on a tap buffer at the end of their spoke.
+# Give each region a spoke from the hub, which ends on a tap buffer at the centre of the region's copies of the root
+# gate and free-running registers (the beam strips, the counters' handshake)
+# A spoke that drove the copies from the hub gave them up to 318.9 ps of clock slew at TT in run 22, where 15 copies
+# lay 100 um from the hub and spread over 98 by 45 um. The tap's loads are clustered below like a gate's.
 # A region whose loads span more than tap_span um gets a tap for each part, so that no tap net crosses the die: the
 # factor engine's registers reach from the west to the east end of the north half, and its SINR registers lie in the
 # south beside the output stage.
@@ -351,10 +353,7 @@ foreach region [lsort [dict keys $region_loads]] {
     lappend trunk_nets $spoke
     set loads [lmap item $group {lindex $item 0}]
     lassign [centre_of $loads] x y
-    set tap_net $spoke
-    if {[lsearch -exact [lmap iterm $loads {is_clock_gate [$iterm getInst]}] 0] >= 0} {
-      set tap_net [add_clock_buffer $trunk_tap_master clock_tap_$name $x $y $spoke]
-    }
+    set tap_net [add_clock_buffer $trunk_tap_master clock_tap_$name $x $y $spoke]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $tap_net
@@ -415,16 +414,7 @@ set branch_masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BU
 set branch_spans {30.0 60.0 120.0 240.0}
 set branch_sizes {24 8 8 8}
 set gate_masters [list {} ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L]
-# The copies of the root gate hang on their taps directly.
-set branch_nets {}
-foreach net $tap_nets {
-  foreach iterm [clock_loads $net] {
-    if {![is_clock_gate [$iterm getInst]]} {
-      lappend branch_nets $net
-      break
-    }
-  }
-}
+set branch_nets $tap_nets
 foreach gate $clock_gates {
   if {$gate ni $root_gates} {
     lappend branch_nets [[$gate findITerm GCLK] getNet]

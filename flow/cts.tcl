@@ -207,9 +207,11 @@ set balance_tolerance 14.0
 set arrivals [gate_arrivals]
 set all [lsort -real [concat {*}[dict values $arrivals]]]
 set target [lindex $all [expr {int([llength $all] * 0.9)}]]
+# Allow up to 16 region rounds, because with a tap buffer in every region a trial on run 22's placement needed a tenth
+# region round after the first gate round, and the limit of 10 then ended the loop with groups 106 ps early
 set region_rounds 0
 set gate_rounds 0
-for {set round 1} {$region_rounds < 10 && $gate_rounds < 14} {incr round} {
+for {set round 1} {$region_rounds < 16 && $gate_rounds < 14} {incr round} {
   set earliest [dict create]
   dict for {group times} $arrivals {
     set region [dict get $group_region $group]

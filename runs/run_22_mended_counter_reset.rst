@@ -118,13 +118,60 @@ The ECO's route was stopped in its second pass, since sign-off would have
 failed on this slew and the stages after it take two more hours. No
 threshold-voltage, hold ECO, final or sign-off stage ran on this RTL.
 
+Trial: a tap buffer on every spoke
+----------------------------------
+
+The tree stage and global routing ran again on this run's placed database
+in scratch folders (8 and 6 threads), with every spoke ending on a tap buffer
+at the centre of its loads and the taps' loads clustered like a gate's
+(``flow/clock_plan.tcl``). In the first trial the balance loop stopped at
+its limit of 10 region rounds, one round after its first gate round, and
+left groups 106 ps early (274.6 ps against a target of 380.4). The second
+allows 16 region rounds (``flow/cts.tcl``), and converged in 18 rounds.
+Clock slew is timed at TT on the global-route estimates.
+
+.. list-table:: Run 22's tree against the trial, on the same placement
+   :header-rows: 1
+
+   * - Figure
+     - Run 22
+     - Trial
+   * - clk registers at SS after the tree stage, min / mean / max (ps)
+     - 352.4 / 366.3 / 383.4
+     - 362.0 / 376.6 / 395.8
+   * - Copies of the root gate over 60 ps of clock slew at TT, worst
+     - 110, 264.9 ps
+     - 0, worst clock gate 50.8 ps
+   * - Worst register clock pin at TT
+     - 77.5 ps (``factor.g_files[5].stored_pivot[14]``)
+     - 77.4 ps, the same pin
+   * - Hold buffers after global routing: functional, scan input, port, total
+     - 4,096, 1,358, 1,538, 6,992
+     - 2,812, 1,279, 1,546, 5,637
+   * - Setup at global routing, SS (ps), TNS (ns)
+     - -109.0, -5.6
+     - -121.1, -9.0
+   * - Pins over a slew limit after global routing
+     - 65 (one BUFx2 on 64 loads)
+     - 130 (two such nets, up to 487 ps)
+   * - Trunk nets on M6 and M7
+     - 360
+     - 181
+
+The trial's tree is in the flow from this record's commit on. It has been
+judged at global routing only, not routed or signed off. The register clock
+pin at 77.4 ps and the BUFx2 splits of global routing's fanout repair stand
+in both trees and were not analysed.
+
 Not done
 --------
 
 - No sign-off of the mended RTL: the layout stopped in the ECO's route.
   Release 1.2 (run 21) stays the signed-off layout, built from the RTL
   before the mend.
-- The 64-load BUFx2 split of global routing is left to the ECO's slew
-  sizing.
+- The 64-load BUFx2 splits of global routing are left to the ECO's slew
+  sizing, and the register clock pin at 77.4 ps at TT on the estimates was
+  not analysed.
+- The tree with a tap buffer on every spoke ran to global routing only.
 - Stages after the route ran once, and the second start's global routing
   and route were not repeated.

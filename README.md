@@ -118,7 +118,8 @@ showed it.
 
 - The layout of the current RTL is not signed off. In run 22 the copies of the root gate that a spoke drives directly
   from the hub reached up to 318.9 ps of clock slew at TT (110 of 201 over 60 ps), and five of them stayed over the
-  320 ps slew limit at SS after the ECO's sizing.
+  320 ps slew limit at SS after the ECO's sizing. The flow now ends every spoke on a tap buffer, which took the copies
+  to 50.8 ps at most on global-route estimates in a trial on run 22's placement; that tree has not been routed.
 - Three mutants survive, with no test that the ports can show.
 - The scaled inverse saturates on badly conditioned Grams at high SNR (design review R15).
 - The SIC loop's symbol reaches the lanes exactly at the end of the 14-cycle window.
