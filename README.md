@@ -128,8 +128,8 @@ showed it.
   the spread from 5 to 95% (52.9 ps against 40; run 20: 42.4) and the lane-1 pair's shared levels (6 of 9
   against 7). Each is a row of `signoff/pending`. The tree is balanced at SS, and its
   groups part again at FF.
-- Clock slew at TT in release 1.2 is 54.7 ps (run 18: 38.0, limit 60), at `factor.a1_re[7]`. Run 22 showed the cause:
-  spokes that drive the copies of the root gate without a tap buffer (above).
+- Clock slew at TT in release 1.2 is 54.7 ps (run 18: 38.0, limit 60), at the register `factor.a1_re[7]`; its cause
+  was not analysed. Run 22's slew at the copies of the root gate (above) has a different cause.
 - The ECO's hold repair can leave an endpoint that its later slew sizing and routing move: in run 21 the hold ECO
   stage after the threshold-voltage swap mended three (one scan-in port link at -9.6 ps at SS).
 - The ECO repairs setup by sizing only, and runs on glibc's malloc; the router needs up to 44 GB.
