@@ -129,7 +129,7 @@ showed it.
   against 7). Each is a row of `signoff/pending`. The tree is balanced at SS, and its
   groups part again at FF.
 - Clock slew at TT in release 1.2 is 54.7 ps (run 18: 38.0, limit 60), at the register `factor.a1_re[7]`; its cause
-  was not analysed. Run 22's slew at the copies of the root gate (above) has a different cause.
+  was not analysed, nor whether it shares the cause of run 22's slew at the copies of the root gate (above).
 - The ECO's hold repair can leave an endpoint that its later slew sizing and routing move: in run 21 the hold ECO
   stage after the threshold-voltage swap mended three (one scan-in port link at -9.6 ps at SS).
 - The ECO repairs setup by sizing only, and runs on glibc's malloc; the router needs up to 44 GB.
