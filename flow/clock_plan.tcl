@@ -414,6 +414,7 @@ set branch_masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BU
 set branch_spans {30.0 60.0 120.0 240.0}
 set branch_sizes {24 8 8 8}
 set gate_masters [list {} ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L]
+set direct_gate_loads 16
 set branch_nets $tap_nets
 foreach gate $clock_gates {
   if {$gate ni $root_gates} {
@@ -430,8 +431,15 @@ foreach net $branch_nets {
   } elseif {[is_clock_gate $driver]} {
     # A gate that drives its registers directly is an ICGx3: an ICGx1 on 22 registers gave 151 ps of clock slew at TT
     # in run 19, and on at most 6 registers up to 50 um apart still 92.7 ps in run 20, against the limit of 60. The
-    # kit's ICGx2 has the output tables of the ICGx1, and every size has the same 2.27 fF clock input.
-    $driver swapMaster [[ord::get_db] findMaster [lindex $gate_masters 1]]
+    # kit's ICGx2 has the output tables of the ICGx1, and every size has the same 2.27 fF clock input. A gate on more
+    # than direct_gate_loads registers is an ICGx5: in run 22 the ICGx3 of factor.g_files[5].pivot_gate drove 24
+    # registers over 17 by 5 um and gave 77.5 ps at TT on the global-route estimates (about 30 fF; at 10 ps of input slew the ICGx5's table
+    # gives 50 ps at that load, the ICGx3's 77).
+    if {[llength [clock_loads $net]] > $direct_gate_loads} {
+      $driver swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+    } else {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $gate_masters 1]]
+    }
   }
   lappend levels $depth
   incr index
