@@ -433,8 +433,8 @@ foreach net $branch_nets {
     # in run 19, and on at most 6 registers up to 50 um apart still 92.7 ps in run 20, against the limit of 60. The
     # kit's ICGx2 has the output tables of the ICGx1, and every size has the same 2.27 fF clock input. A gate on more
     # than direct_gate_loads registers is an ICGx5: in run 22 the ICGx3 of factor.g_files[5].pivot_gate drove 24
-    # registers over 17 by 5 um and gave 77.5 ps at TT on the global-route estimates (about 30 fF; at 10 ps of input slew the ICGx5's table
-    # gives 50 ps at that load, the ICGx3's 77).
+    # registers over 17 by 5 um and gave 77.5 ps at TT on the global-route estimates (about 30 fF; at 10 ps of input
+    # slew the ICGx5's table gives 50 ps at that load, the ICGx3's 77).
     if {[llength [clock_loads $net]] > $direct_gate_loads} {
       $driver swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
     } else {
