@@ -6,7 +6,9 @@
 # to HB4xp67, RVT) in front of its pin, one or two in series, sized from the smallest until the endpoint reaches the
 # margin at SS, TT and FF, stopping if its setup would fall under the setup margin. The fill around each endpoint is
 # taken out, the detailed placer places the new cells with every other cell held, and only the touched nets are
-# routed again. With no endpoint under the margin the database is kept unchanged.
+# routed again. Output ports over 95% of their slew limit whose port buffer stands far from them get that buffer moved
+# to a fill cell's site near the midpoint between its driver and the port (flow/port_buffers.tcl). With no endpoint
+# under the margin and no such port the database is kept unchanged.
 # In run 21 the input scan_in[2] reached the first flop of scan chain 2 (factor.mac.kept_q[1][20], SI) through its
 # port buffer alone, 121 um away, and missed hold by 9.6 ps at SS in sign-off after the swap, where the ECO's own
 # repair had ended at +5.4 ps.
@@ -85,7 +87,16 @@ foreach scene {ss tt ff} {
 }
 puts "flow: hold_eco: [dict size $endpoints] endpoints under $hold_eco_margin ps of hold at SS, TT or FF"
 report_checks -path_delay min -group_path_count 20 -digits 1 > $report_dir/hold_eco_before.rpt
-if {[dict size $endpoints] == 0} {
+
+# Output ports over 95% of their slew limit whose port buffer stands more than 40 um away move that buffer to the
+# midpoint between its driver and the port (flow/port_buffers.tcl)
+source flow/port_buffers.tcl
+set port_slew_share 0.95
+set port_buffer_distance 40.0
+set slow_ports [ports_over_slew $port_slew_share $report_dir/hold_eco_port_slew.rpt]
+set port_moves [far_port_buffers $slow_ports $port_buffer_distance]
+puts "flow: hold_eco: [llength $slow_ports] output ports over [expr {round($port_slew_share * 100)}]% of their slew limit, [llength $port_moves] port buffers to move"
+if {[dict size $endpoints] == 0 && [llength $port_moves] == 0} {
   puts "flow: hold_eco: nothing misses, the database is kept"
   save_stage hold
   exit
@@ -122,6 +133,13 @@ foreach inst [$block getInsts] {
 # Hold cells in front of each endpoint's pin
 set changed_nets {}
 set count 0
+# The port buffers first, unheld so that the detailed placer legalizes them
+foreach net [move_port_buffers $port_moves] {
+  lappend changed_nets $net
+}
+foreach move $port_moves {
+  dict unset held [[lindex $move 1] getName]
+}
 dict for {name pin} $endpoints {
   set before_hold [pin_hold $pin]
   set before_setup [pin_setup $pin]
