@@ -221,6 +221,15 @@ run 11.
      - 0
      - 0 after row 9 (50,058 after row 0, 14,381 after row 3)
      - not measured
+   * - 23 mended RTL, tap buffer on every spoke, ICGx5 on direct gates of over 16 registers; SIGNOFF FAIL (electrical: ten enable pins at 340.6 ps; stale clocks row), idle power 17.6%
+     - eca0faa / 2bb219a to placement, 89e0d19 for the tree, dc92830 from the hold ECO (main checkout, empty build folder)
+     - every stage to GDS, ``make signoff`` in both modes
+     - +22.3 (sign-off)
+     - 0
+     - +7.3 (FF, sign-off)
+     - 0
+     - 0 after row 8 (49,515 after row 0, 14,473 after row 3); sign-off drc (72 windows) and routing passed
+     - 16,445
 
 Release figures
 ---------------

@@ -19,9 +19,11 @@ typical-only SRAM models are estimates. The figures by stage are in run 21's rec
 
 The current RTL (commit eca0faa) mends two faults of the RTL that releases 1.1 and 1.2 were built from: after a reset
 of `pclk` alone, the first counter transfer carried a snapshot taken during the reset, and the RTL's own checks stopped
-a simulation in scan shift. Its layout (run 22) has not been signed off. It stopped in the ECO, because the copies of
-the root gate that hang directly on a long spoke have up to 318.9 ps of clock slew at TT against the limit of 60 ps
-(run 22's record).
+a simulation in scan shift. Its layout has not been signed off. Run 23 built it from an empty build folder to
+sign-off, which gave `SIGNOFF FAIL`: the clock check passed on its items (clock slew 49.8 ps at TT against the limit
+of 60) and failed only on the stale pending row `nith_sic:clocks`, since removed, and the electrical check failed on
+ten clock-gate enable pins at 340.6 ps of slew at SS (limit 320), listed as pending. The project power check failed
+too: idle power is 17.6% of full load at SS, against the limit of 15% (run 23's record).
 
 | Target | Limit | Run 21 (1.2) | Run 18 (1.1) | State |
 |---|---|---|---|---|
@@ -116,10 +118,15 @@ is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/nith_si
 These are weak or not yet measured. Runs, section Open weaknesses, and run 21's record give each with the runs that
 showed it.
 
-- The layout of the current RTL is not signed off. In run 22 the copies of the root gate that a spoke drives directly
-  from the hub reached up to 318.9 ps of clock slew at TT (110 of 201 over 60 ps), and five of them stayed over the
-  320 ps slew limit at SS after the ECO's sizing. The flow now ends every spoke on a tap buffer, which took the copies
-  to 50.8 ps at most on global-route estimates in a trial on run 22's placement; that tree has not been routed.
+- The layout of the current RTL is not signed off. Run 23's sign-off failed on ten enable pins of the output
+  stage's `rdata_gate` copies at 340.6 ps of slew at SS (limit 320), all on the net of one OAI21x1 that the ECO's
+  slew sizing cannot raise; a buffer at that driver, in the hold ECO stage, is written but not tried or committed.
+- Idle power misses its limit in run 23: 17.6% of full load at SS against 15% (3.331 mW; release 1.2: 12.8%). The
+  clock network's idle power rose from 1.191 to 2.284 mW at SS against run 21; the tap buffer on every spoke is the
+  change in the free-running part of the tree, but the cause has not been analysed.
+- In runs 22 and 23 the port buffers of scan_out[2] to scan_out[7] stand 70 to 180 um from their ports, beside the
+  ends of their chains; the hold ECO stage now moves such a buffer when its port comes near the slew limit, but the
+  placement that leaves them there has not been changed.
 - Three mutants survive, with no test that the ports can show.
 - The scaled inverse saturates on badly conditioned Grams at high SNR (design review R15).
 - The SIC loop's symbol reaches the lanes exactly at the end of the 14-cycle window.
