@@ -7,8 +7,9 @@
 # margin at SS, TT and FF, stopping if its setup would fall under the setup margin. The fill around each endpoint is
 # taken out, the detailed placer places the new cells with every other cell held, and only the touched nets are
 # routed again. Output ports over 95% of their slew limit whose port buffer stands far from them get that buffer moved
-# to a fill cell's site near the midpoint between its driver and the port (flow/port_buffers.tcl). With no endpoint
-# under the margin and no such port the database is kept unchanged.
+# to a fill cell's site near the midpoint between its driver and the port, and a net whose pins stand over their slew
+# limit and whose driver is a logic cell gets a buffer at its driver (both in flow/port_buffers.tcl). With none of
+# these the database is kept unchanged.
 # In run 21 the input scan_in[2] reached the first flop of scan chain 2 (factor.mac.kept_q[1][20], SI) through its
 # port buffer alone, 121 um away, and missed hold by 9.6 ps at SS in sign-off after the swap, where the ECO's own
 # repair had ended at +5.4 ps.
@@ -96,7 +97,9 @@ set port_buffer_distance 40.0
 set slow_ports [ports_over_slew $port_slew_share $report_dir/hold_eco_port_slew.rpt]
 set port_moves [far_port_buffers $slow_ports $port_buffer_distance]
 puts "flow: hold_eco: [llength $slow_ports] output ports over [expr {round($port_slew_share * 100)}]% of their slew limit, [llength $port_moves] port buffers to move"
-if {[dict size $endpoints] == 0 && [llength $port_moves] == 0} {
+set slow_nets [logic_nets_over_slew $report_dir/hold_eco_slew.rpt]
+puts "flow: hold_eco: [llength $slow_nets] logic-driven nets with pins over their slew limit to buffer"
+if {[dict size $endpoints] == 0 && [llength $port_moves] == 0 && [llength $slow_nets] == 0} {
   puts "flow: hold_eco: nothing misses, the database is kept"
   save_stage hold
   exit
@@ -139,6 +142,9 @@ foreach net [move_port_buffers $port_moves] {
 }
 foreach move $port_moves {
   dict unset held [[lindex $move 1] getName]
+}
+foreach net [buffer_logic_nets $slow_nets] {
+  lappend changed_nets $net
 }
 dict for {name pin} $endpoints {
   set before_hold [pin_hold $pin]

@@ -25,7 +25,7 @@ proc ports_over_slew {share report} {
         lappend ports $name
       }
     } elseif {[regexp {VIOLATED} $line]} {
-      error "port_buffers: cannot read the slew line '$line'"
+      error "slew_buffers: cannot read the slew line '$line'"
     }
   }
   return [lsort -unique $ports]
@@ -124,4 +124,105 @@ proc move_port_buffers {moves} {
       [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}] [expr {double(abs($fx - $x) + abs($fy - $y)) / $dbu}]]
   }
   return $nets
+}
+
+# Signal pins over the 320 ps slew limit whose net's driver is a logic cell: a buffer goes in at the driver
+#
+# In run 23 the threshold-voltage stage's extraction read 340.6 ps at SS on ten enable pins of the output stage's
+# rdata_gate copies, all on the net of an OAI21x1, the strongest OAI21 that the resizer may use, so the ECO's slew
+# sizing had left it. Each such net gets a BUFx12f in the place of the fill cell nearest its driver, driving every
+# load of the net; the driver then drives the buffer alone.
+proc logic_nets_over_slew {report} {
+  report_check_types -max_slew -violators -digits 1 > $report
+  set file [open $report]
+  set log [read $file]
+  close $file
+  set nets [dict create]
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} continue
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "slew_buffers: the net of $name has no driver"
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[regexp {^(BUF|ICG|DFF|SDF|DHL|DLL|HB|fake)} $master]} {
+        puts "flow: slew_buffers: $name is driven by [[$driver getInst] getName], a $master, left"
+        continue
+      }
+      dict set nets [$net getName] [list $net $pin]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "slew_buffers: cannot read the slew line '$line'"
+    }
+  }
+  return [dict values $nets]
+}
+
+# Insert the buffers; give the nets to route again
+proc buffer_logic_nets {nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lib_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_R] 0]
+  if {$lib_cell eq ""} {
+    error "slew_buffers: no Liberty cell BUFx12f_ASAP7_75t_R"
+  }
+  set width [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] getWidth]
+  set changed {}
+  set index 0
+  foreach entry $nets {
+    lassign $entry net pin
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $load direction] eq "input"} {
+        lappend loads $load
+      }
+    }
+    set db_loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr db_loads
+      }
+    }
+    if {[llength $loads] != $db_loads || $db_loads == 0} {
+      error "slew_buffers: the timer gives [llength $loads] loads on [$net getName], the database $db_loads"
+    }
+    lassign [box_centre [[$driver getInst] getBBox]] x y
+    set fill [fill_cell_near $x $y $width]
+    if {$fill eq ""} {
+      error "slew_buffers: no fill cell wide enough near the driver of [$net getName]"
+    }
+    lassign [$fill getLocation] fx fy
+    set orient [$fill getOrient]
+    odb::dbInst_destroy $fill
+    insert_buffer -buffer_cell $lib_cell -load_pins $loads -location [list [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]] \
+      -buffer_name slew_eco_$index -net_name slew_eco_net_$index
+    set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    set buffer [[$new_net getFirstOutput] getInst]
+    if {![string match slew_eco_* [$buffer getName]]} {
+      error "slew_buffers: the buffer on [$net getName] was not found (driver [$buffer getName])"
+    }
+    $buffer setOrient $orient
+    $buffer setLocation $fx $fy
+    puts [format "flow: slew_buffers: %s (%s) on %s, %d loads, at %.1f %.1f um" [$buffer getName] [[$buffer getMaster] getName] \
+      [$net getName] [llength $loads] [expr {double($fx) / $dbu}] [expr {double($fy) / $dbu}]]
+    set worst ""
+    foreach load $loads {
+      foreach path [find_timing_paths -to $load -path_delay max -scenes ss] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    if {$worst ne "" && $worst < 0.0} {
+      error [format "slew_buffers: the loads of %s would keep %.1f ps of setup at SS behind the buffer" [$net getName] $worst]
+    }
+    puts "flow: slew_buffers: worst setup at SS on its loads [expr {$worst eq {} ? {none} : [format {%.1f ps} $worst]}]"
+    lappend changed $net $new_net
+    incr index
+  }
+  return $changed
 }
