@@ -128,10 +128,10 @@ proc move_port_buffers {moves} {
 
 # Signal pins over the 320 ps slew limit whose net's driver is a logic cell: a buffer goes in at the driver
 #
-# In run 23 the threshold-voltage stage's extraction read 340.6 ps at SS on ten enable pins of the output stage's
-# rdata_gate copies, all on the net of an OAI21x1, the strongest OAI21 that the resizer may use, so the ECO's slew
-# sizing had left it. Each such net gets a BUFx12f in the place of the fill cell nearest its driver, driving every
-# load of the net; the driver then drives the buffer alone.
+# In run 23 the threshold-voltage stage's extraction read 340.6 ps at SS on nine enable pins of the output stage's
+# rdata_gate copies, all on the net of one INVx1, which the ECO's slew rounds had not listed on their own parasitics.
+# Each such net gets a BUFx12f in the place of the fill cell nearest its driver, driving every load of the net; the
+# driver then drives the buffer alone. Nets driven by buffers, clock gates, registers or macros are only reported.
 proc logic_nets_over_slew {report} {
   report_check_types -max_slew -violators -digits 1 > $report
   set file [open $report]

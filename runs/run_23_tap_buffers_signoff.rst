@@ -97,9 +97,13 @@ Sign-off
      detect.output_stage.buffer.rdata_gate.icg_part_5/ENA 0.3406 ns (at most 0.32)
 
   Their net ``detect.output_stage.buffer.rdata_gate.enable`` is driven by
-  ``_159641_``, an OAI21x1, the strongest OAI21 that the resizer may use; the
-  ECO's slew sizing therefore left it (its output read 274.9 ps on the ECO's
-  extraction, 340.6 ps at the loads on the route's after the ECO). The
+  ``_156734_``, an INVx1 (LVT). The threshold-voltage stage's extraction
+  already read 12 slew misses before its swap and 10 after it, while the
+  ECO's own count after its sizing rounds, on the parasitics it held then,
+  was one pin (``scan_out[6]``); the ECO's slew rounds never listed this
+  net. (An earlier version of this record named ``_159641_``, an OAI21x1;
+  that cell drives ``factor.mac.resolve_gate.enable``, which the ECO left
+  at 276.7 ps, under the limit.) The
   pending row ``nith_sic:electrical`` names it. The mend planned is a BUFx12f
   at the driver, in the hold ECO stage; a first version stopped in a scratch
   test on a missing command and was not committed or run.
