@@ -21,8 +21,11 @@ set clock_regions {
 }
 
 # Cells of the planned part
+# The spoke drivers at the hub drive one tap buffer each, over at most about 145 um of M6 and M7, and run free while
+# the block idles: in run 23 the 40 outside the beam stages, then BUFx16f, drew 449 uW at SS in the idle load, of it
+# 244 uW inside the cells, so they are BUFx12f.
 set trunk_root_master BUFx24_ASAP7_75t_L
-set trunk_hub_master BUFx16f_ASAP7_75t_L
+set trunk_hub_master BUFx12f_ASAP7_75t_L
 set trunk_tap_master BUFx16f_ASAP7_75t_L
 set root_gate_master ICGx4_ASAP7_75t_L
 
@@ -338,7 +341,7 @@ set trunk_nets [list $clock_port_net $trunk_net $hub_net]
 # Give each region a spoke from the hub, which ends on a tap buffer at the centre of the region's copies of the root
 # gate and free-running registers (the beam strips, the counters' handshake)
 # A spoke that drove the copies from the hub gave them up to 318.9 ps of clock slew at TT in run 22, where 15 copies
-# lay 100 um from the hub and spread over 98 by 45 um. The tap's loads are clustered below like a gate's.
+# lay 100 um from the hub and spread over 98 by 45 um. The tap's loads are clustered below it (see cluster_gate_tap).
 # A region whose loads span more than tap_span um gets a tap for each part, so that no tap net crosses the die: the
 # factor engine's registers reach from the west to the east end of the north half, and its SINR registers lie in the
 # south beside the output stage.
@@ -415,6 +418,36 @@ set branch_spans {30.0 60.0 120.0 240.0}
 set branch_sizes {24 8 8 8}
 set gate_masters [list {} ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L]
 set direct_gate_loads 16
+# A tap whose loads are all copies of the root gate gets one level at most: a BUFx8 at the centre of every group of
+# two or more copies within gate_tap_span um (half perimeter), while a copy alone in its group and the copies of a tap
+# that fits one group hang on the tap directly. These buffers run free while the block idles. In run 23 the taps' two
+# levels of branch buffers (105 BUFx8 and 36 BUFx12f) drew 811 uW of the clock network's 2.284 mW at SS in the idle
+# load. On run 23's tree-stage database with placement estimates, this rule gave 60 BUFx8 in their place and at most
+# 45.7 ps of clock slew at TT on the copies' clock pins (a span of 70 um gave 28 BUFx8 and 52.3 ps, the copies
+# directly on their taps 94.8 ps).
+set gate_tap_span 50.0
+set gate_tap_size 16
+proc cluster_gate_tap {net name} {
+  global gate_tap_span gate_tap_size branch_masters
+  set items [lmap iterm [clock_loads $net] {concat $iterm [pin_xy $iterm]}]
+  set groups [split_groups $items $gate_tap_span $gate_tap_size]
+  if {[llength $groups] < 2} {
+    return 0
+  }
+  set index 0
+  foreach group $groups {
+    if {[llength $group] < 2} continue
+    set loads [lmap item $group {lindex $item 0}]
+    lassign [centre_of $loads] x y
+    set branch [add_clock_buffer [lindex $branch_masters 0] "clock_branch_${name}_0_$index" $x $y $net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    incr index
+  }
+  return [expr {$index > 0}]
+}
 set branch_nets $tap_nets
 foreach gate $clock_gates {
   if {$gate ni $root_gates} {
@@ -424,7 +457,17 @@ foreach gate $clock_gates {
 set index 0
 set levels {}
 foreach net $branch_nets {
-  set depth [build_branches $net $index]
+  set gate_tap [expr {$net in $tap_nets && [llength [clock_loads $net]] > 0}]
+  foreach iterm [clock_loads $net] {
+    if {![is_clock_gate [$iterm getInst]]} {
+      set gate_tap 0
+    }
+  }
+  if {$gate_tap} {
+    set depth [cluster_gate_tap $net $index]
+  } else {
+    set depth [build_branches $net $index]
+  }
   set driver [[$net getFirstOutput] getInst]
   if {$depth > 0 && [is_clock_gate $driver]} {
     $driver swapMaster [[ord::get_db] findMaster [lindex $gate_masters $depth]]
