@@ -572,17 +572,25 @@ placement, by query, in the following order.
    and the counters). Spokes that drove the copies straight from the hub
    gave them up to 318.9 ps of clock slew at TT in run 22, where one spoke
    reached 15 copies 100 um away.
-#. The loads of every tap buffer and unit gate are clustered bottom up: a
-   buffer at the centre of every group of at most 24 loads within 30 um, then
-   of at most 8 buffers within 60 um, until the driver's loads fit one group.
+#. The loads of every unit gate, and of every tap with free-running
+   registers, are clustered bottom up: a buffer at the centre of every group
+   of at most 24 loads within 30 um, then of at most 8 buffers within 60 um,
+   until the driver's loads fit one group. A tap whose loads are all copies
+   of the root gate gets one level at most: a BUFx8 at the centre of every
+   group of two or more copies within 50 um, while the copies of a tap that
+   fits one group hang on the tap directly, and so does a copy alone in its
+   group within 25 um of the tap; one farther away gets a BUFx8 halfway.
+   These buffers and the taps run free while the block idles.
    A gate that drives one level of branch buffers, or its registers
    directly, is an ICGx3, one that drives two levels an ICGx5. The kit's
    ICGx2 has the output tables of the ICGx1, and an ICGx1 on at most six
    registers up to 50 um apart gave 92.7 ps of clock slew at TT in run 20.
 #. The taps, then the gates, are balanced to the arrival that nine tenths of
    the registers reach, by a BUFx2 ahead of an early spoke or at an early
-   gate's clock pin, or a BUFx4 ahead of a group of registers, while the
-   branch is more than 14 ps early.
+   unit gate's clock pin, or a BUFx4 ahead of a group of registers, while the
+   branch is more than 14 ps early. A copy of the root gate is delayed by
+   BUFx4s ahead of its groups of registers, below it, since its clock pin
+   runs free while the block idles.
 
 .. list-table:: Cells of the distribution
    :header-rows: 1
@@ -597,10 +605,10 @@ placement, by query, in the following order.
      - BUFx24
      - centre of the core
    * - Spoke driver, one per tap
-     - BUFx16f
+     - BUFx12f
      - at the hub
    * - Tap buffer, one per spoke
-     - BUFx16f
+     - BUFx16f, or BUFx12f where its loads are all copies of the root gate
      - centre of the tap's loads
    * - Copy of the root gate
      - ICGx4

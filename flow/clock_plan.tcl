@@ -419,26 +419,37 @@ set branch_sizes {24 8 8 8}
 set gate_masters [list {} ICGx3_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_L]
 set direct_gate_loads 16
 # A tap whose loads are all copies of the root gate gets one level at most: a BUFx8 at the centre of every group of
-# two or more copies within gate_tap_span um (half perimeter), while a copy alone in its group and the copies of a tap
-# that fits one group hang on the tap directly. These buffers run free while the block idles. In run 23 the taps' two
-# levels of branch buffers (105 BUFx8 and 36 BUFx12f) drew 811 uW of the clock network's 2.284 mW at SS in the idle
-# load. On run 23's tree-stage database with placement estimates, this rule gave 60 BUFx8 in their place and at most
-# 45.7 ps of clock slew at TT on the copies' clock pins (a span of 70 um gave 28 BUFx8 and 52.3 ps, the copies
-# directly on their taps 94.8 ps).
+# two or more copies within gate_tap_span um (half perimeter), while the copies of a tap that fits one group hang on
+# the tap directly, and so does a copy alone in its group within gate_tap_reach um of the tap; one farther away gets a
+# BUFx8 halfway. These buffers and the tap run free while the block idles. In run 23 the taps' two levels of branch
+# buffers (105 BUFx8 and 36 BUFx12f) drew 811 uW of the clock network's 2.284 mW at SS in the idle load. On run 23's
+# tree-stage database with placement estimates, groups within 50 um gave 60 BUFx8 in their place (a span of 70 um
+# gave 28 BUFx8 and 52.3 ps of clock slew at TT, the copies directly on their taps 94.8 ps). In the tree stage of the
+# first run with this rule a lone copy hung 68.4 um from its tap at 59.4 ps at TT on the estimates, hence the reach.
+# Such a tap is a BUFx12f, since it drives at most 16 copies or a few BUFx8: there the BUFx16f taps drew 465 uW at SS,
+# and as BUFx12f the worst copy read 1.1 ps slower on the same estimates.
 set gate_tap_span 50.0
 set gate_tap_size 16
+set gate_tap_reach 25.0
+set gate_tap_master BUFx12f_ASAP7_75t_L
 proc cluster_gate_tap {net name} {
-  global gate_tap_span gate_tap_size branch_masters
+  global gate_tap_span gate_tap_size gate_tap_reach gate_tap_master branch_masters micron
+  [[$net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $gate_tap_master]
   set items [lmap iterm [clock_loads $net] {concat $iterm [pin_xy $iterm]}]
   set groups [split_groups $items $gate_tap_span $gate_tap_size]
   if {[llength $groups] < 2} {
     return 0
   }
+  lassign [[[$net getFirstOutput] getInst] getLocation] tap_x tap_y
   set index 0
   foreach group $groups {
-    if {[llength $group] < 2} continue
     set loads [lmap item $group {lindex $item 0}]
     lassign [centre_of $loads] x y
+    if {[llength $group] < 2} {
+      if {(abs($x - $tap_x) + abs($y - $tap_y)) / $micron <= $gate_tap_reach} continue
+      set x [expr {($x + $tap_x) / 2}]
+      set y [expr {($y + $tap_y) / 2}]
+    }
     set branch [add_clock_buffer [lindex $branch_masters 0] "clock_branch_${name}_0_$index" $x $y $net]
     foreach iterm $loads {
       $iterm disconnect
