@@ -25,7 +25,7 @@ proc ports_over_slew {share report} {
         lappend ports $name
       }
     } elseif {[regexp {VIOLATED} $line]} {
-      error "slew_buffers: cannot read the slew line '$line'"
+      error "port_buffers: cannot read the slew line '$line'"
     }
   }
   return [lsort -unique $ports]
