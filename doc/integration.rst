@@ -9,12 +9,19 @@ what you need to place, connect, time and power the macro in the chip. The
 behaviour at the ports is specified in the chapter Interface, and the clocks
 and modes in the specification (section Clocks, resets and modes).
 
-The block is signed off: the views of release 1.2 come from run 21, whose
-sign-off run ended in ``SIGNOFF PASS`` (routing with no violation, DRC and
-LVS clean, setup +20.7 ps at SS and hold +6.1 ps at FF in every mode, no
-slew or load miss) with every project check passing. The figures of this
-chapter are run 21's, or run 19's where a section says so. Figures that rest
-on the SRAM models are estimates (section Estimates and open items).
+The block is signed off: the views of release 1.3 come from run 24, whose
+sign-off ended in ``SIGNOFF PASS`` (routing with no violation, DRC and LVS
+clean, setup +21.0 ps at SS and hold +6.7 ps at FF in every mode, no slew
+or load miss) with every project check passing, and its hand-off folder
+passed ``make check-views``, ``make check-handoff`` at SS, TT and FF (stream
+ports: setup +578.2 ps and hold +98.6 ps at worst), ``make
+sdc-readback`` (setup +21.0 ps, hold +15.2 ps at SS) and ``make
+abstract-cover``. The detailed figures of the sections below were not
+measured again on run 24: they are run 21's (release 1.2, built from the RTL
+before the counter-crossing mend, with the same outline and pin names and
+the clock plan before the tap buffers), or run 19's where a section says so. Figures
+that rest on the SRAM models are estimates (section Estimates and open
+items).
 
 Hand-off views
 --------------
@@ -428,7 +435,7 @@ are estimates:
 - the IR drop,
 - the power.
 
-The views of run 21 come from the signed-off database. The outline and the
+The views of run 24 come from the signed-off database. The outline and the
 pin names are fixed. The pin positions are placed
 again whenever the floorplan is rebuilt, within the same edge regions, so
 take them from the new abstract.

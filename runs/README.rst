@@ -230,11 +230,20 @@ run 11.
      - 0
      - 0 after row 8 (49,515 after row 0, 14,473 after row 3); sign-off drc (72 windows) and routing passed
      - 16,445
+   * - 24 release 1.3: free-running clock cells cut (one BUFx8 level below taps of root-gate copies, BUFx12f taps and spokes, balance below the copies), buffer for logic nets over their slew limit in the hold ECO; SIGNOFF PASS, idle power 14.5%
+     - eca0faa / 4ad6c23 from the tree stage, 6af0bbe from the hold ECO (main checkout, run 23's build folder)
+     - every stage to GDS, ``make signoff`` in both modes
+     - +21.0 (sign-off)
+     - 0
+     - +6.7 (FF, sign-off)
+     - 0
+     - 0 after row 8 (50,142 after row 0, 14,361 after row 3); DRC and LVS clean
+     - 16,408
 
 Release figures
 ---------------
 
-These are the figures by stage behind run 18's sign-off results (release 1.1); release 1.2's are in run 21's record.
+These are the figures by stage behind run 18's sign-off results (release 1.1); release 1.2's are in run 21's record and release 1.3's in run 24's.
 
 .. list-table::
    :header-rows: 1

@@ -13,57 +13,54 @@ and its chapters Interface, Arithmetic, Design review and Integration are in `do
 
 ## Results
 
-Figures are from run 21, release 1.2 (RTL commit 5c0c867, flow commit a6aa97a), with release 1.1's (run 18) beside
-them, except for the testbench rows, which are from the current RTL and testbench. Figures that rest on the
-typical-only SRAM models are estimates. The figures by stage are in run 21's record.
+Figures are from run 24, release 1.3 (RTL commit eca0faa, flow commit 6af0bbe), with release 1.2's (run 21, built
+from the RTL before the mend below) beside them, except for the testbench rows, which are from the current RTL and
+testbench. Figures that rest on the typical-only SRAM models are estimates. The figures by stage are in run 24's
+record.
 
 The current RTL (commit eca0faa) mends two faults of the RTL that releases 1.1 and 1.2 were built from: after a reset
 of `pclk` alone, the first counter transfer carried a snapshot taken during the reset, and the RTL's own checks stopped
-a simulation in scan shift. Its layout has not been signed off. Run 23 built it from an empty build folder to
-sign-off, which gave `SIGNOFF FAIL`: the clock check passed on its items (clock slew 49.8 ps at TT against the limit
-of 60) and failed only on the stale pending row `nith_sic:clocks`, since removed, and the electrical check failed on
-ten clock-gate enable pins at 340.6 ps of slew at SS (limit 320), listed as pending. The project power check failed
-too: idle power is 17.6% of full load at SS, against the limit of 15% (run 23's record).
+a simulation in scan shift. Release 1.3 is its layout.
 
-| Target | Limit | Run 21 (1.2) | Run 18 (1.1) | State |
+| Target | Limit | Run 24 (1.3) | Run 21 (1.2) | State |
 |---|---|---|---|---|
 | Throughput, eight-layer PRBs back to back | at most 3,600 cycles per PRB | 2,829 cycles | 2,829 | met |
-| Bit-exact output against the model | every beat | every beat of 12 runs on the current RTL; the netlists of run 21 (22 of 22 with the 11 runs of its testbench) | the same | met on the RTL, netlists of the current RTL not run |
+| Bit-exact output against the model | every beat | every beat of 12 runs on the current RTL; the netlists of run 24 (the sign-off command's gate-level check, 24 of 24 items) | 22 of 22 on run 21's netlists | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (current RTL and testbench) | 29 of 30, 18 of 20 | met |
 | Line and branch coverage | 90% | 99.7% and 99.0% (current RTL and testbench) | 99.4% and 98.1% | met |
-| Setup and hold at sign-off, 5% OCV | no violation | setup +20.7 ps at SS, hold +6.1 ps at FF | +12.1 and +5.9 ps | met |
-| Clock slew | at most 60 ps | 54.7 ps at TT | 38.0 ps | met, worse than 1.1 |
-| Port-register skew | at most 50.9 ps | 31.0 ps | 42.3 ps | met |
-| Slew and load | Liberty limits | slew 0.294 ns at FF, load 18.0 fF at FF (limits 0.32 ns, 23.0 fF) | 0.299 ns, 18.7 fF | met |
+| Setup and hold at sign-off, 5% OCV | no violation | setup +21.0 ps at SS, hold +6.7 ps at FF | +20.7 and +6.1 ps | met |
+| Clock slew | at most 60 ps | 48.0 ps at TT | 54.7 ps | met |
+| Port-register skew | at most 50.9 ps | 31.4 ps | 31.0 ps | met |
+| Slew and load | Liberty limits | slew 0.294 ns at SS, load 18.3 fF at FF (limits 0.32 ns, 23.0 fF) | 0.294 ns, 18.0 fF | met |
 | Route, DRC and LVS | clean | no router marker, DRC and LVS clean | the same | met |
-| Static IR drop | at most 3% | 2.94% VDD, 2.68% VSS (estimate) | 2.94%, 2.69% | met |
-| Idle and partial power at SS | at most 15% and 40% of full load | 12.8% and 26.6% (estimate) | 12.5% and 26.1% | met |
-| Standard-cell power at SS, idle and full | below run 18's | 2.191 and 17.173 mW (estimate) | 2.229 and 17.862 mW | met |
-| SLVT share | at most 35% | 0.10% (110 cells) | 0.01% | met |
+| Static IR drop | at most 3% | 2.94% VDD, 2.70% VSS (estimate) | 2.94%, 2.68% | met |
+| Idle and partial power at SS | at most 15% and 40% of full load | 14.5% and 28.4% (estimate) | 12.8% and 26.6% | met, worse than 1.2 |
+| Standard-cell power at SS, idle and full | below run 18's (2.229 and 17.862 mW) | 2.682 and 18.474 mW (estimate) | 2.191 and 17.173 mW | missed, see Open items |
+| SLVT share | at most 35% | 0.21% (243 cells) | 0.10% | met |
 | Scan chains | 8, chain 7 on `pclk` | 1,984 or 1,985 flops on `clk`, 144 on `pclk`, flushed on the final netlist | the same | met |
 | No unknown control output after reset | none | none on the final netlist | the same | met |
 | Outline, 1.6:1 | fixed at RTL freeze | die 237.654 x 149.310 um (35,484 um2) | the same | met |
-| Starting utilization | 53% +- 1 | 52.89% | 52.89% (run 19) | met |
-| Cell count | about 50,000 | 104,198 after synthesis | the same | missed, see Deviations |
-| Planned clock: mean insertion, 5-95% spread at SS | at most 380 and 40 ps | 317.7 and 52.9 ps (largest group -35.9 ps) | 574.6 and 64 ps | mean met, spread missed, listed |
-| Planned clock: hold buffers after global routing | at most 4,000 | 6,419 (3,682 functional, 1,234 scan, 1,503 port) | 8,349 | missed, listed |
-| Planned clock: lane-1 pair shares all but the last two levels | 7 of 9 | 6 of 9 | parts at the lane tap | missed, listed |
+| Starting utilization | 53% +- 1 | 52.89% | 52.89% | met |
+| Cell count | about 50,000 | 104,314 after synthesis | 104,198 | missed, see Deviations |
+| Planned clock: mean insertion, 5-95% spread at SS | at most 380 and 40 ps | 347.9 and 36.7 ps (largest group -44.7 ps) | 317.7 and 52.9 ps | met |
+| Planned clock: hold buffers after global routing | at most 4,000 | 5,422 (2,551 functional, 1,255 scan, 1,616 port) | 6,419 | missed, listed |
+| Planned clock: lane-1 pair shares all but the last two levels | 7 of 9 | 6 of 9 | 6 of 9 | missed, listed |
 
 ## Release
 
-Release 1.2 (tag `v1.2`) is the release: run 21, from a fresh clone of bf20b22 with the hold ECO stage of a6aa97a,
-gave `SIGNOFF PASS nith_sic: 27 passed` from `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, with the project
-checks 6 of 6 passed (run 21's record). `runs/signoff.csv` and the power table come from that run. It carries the
-`clk` distribution planned from the floorplan (specification, section Clocking). Against run 18 it is better on
-setup, hold at every corner, port-register skew, power and cell area, and equal on IR drop, die area and throughput;
-its clock slew is worse (54.7 against 38.0 ps, within the limit of 60). The tag is on the commit that records the
-run. Its hand-off folder is `make handoff HANDOFF_RUN=21` on that build: its manifest names commit a6aa97a with a clean tree, and `make check-views`, `make check-handoff` (SS, TT and FF), `make sdc-readback` and `make abstract-cover` passed on it. The commits after a6aa97a change only the records and documents.
+Release 1.3 (tag `v1.3`) is the release: run 24 built the current RTL with `make signoff THREADS=8
+SIGNOFF_FLAGS=--record`, and the sign-off command, run again alone on the same build once the stale pending row
+`nith_sic:electrical` was removed, gave `SIGNOFF PASS nith_sic: 28 passed`, with the project checks 6 of 6 passed
+(run 24's record). `runs/signoff.csv` and the power table come from that run. Against release 1.2 it is better on
+clock slew, the clock's spread and hold buffers, and equal or within a few picoseconds on setup, hold, skew and IR
+drop; its standard-cell power is higher (idle 2.682 against 2.191 mW, full 18.474 against 17.173 mW at SS). The tag
+is on the commit that records the run. Its hand-off folder is `make handoff HANDOFF_RUN=24` on that build: its
+manifest names commit 3884315 with a clean tree, and `make check-views`, `make check-handoff` (SS, TT and FF), `make
+sdc-readback` and `make abstract-cover` passed on it. The commits after 3884315 change only the records and documents.
 
-Release 1.2 was built from the RTL before the mend of commit eca0faa (see Results), so it carries both faults. No
-layout of the current RTL has been signed off.
-
-Release 1.1 (tag `v1.1`, run 18, commit 346bbf4) stays buildable from its tag, as the flow of that commit. Runs 19
-and 20 did not sign off. Release 1.0 (tag `v1.0`, run 17) was not signed off.
+Release 1.2 (tag `v1.2`, run 21) and release 1.1 (tag `v1.1`, run 18, commit 346bbf4) were built from the RTL before
+the mend and carry both faults; they stay buildable from their tags. Runs 19, 20, 22 and 23 did not sign off.
+Release 1.0 (tag `v1.0`, run 17) was not signed off.
 
 ## Build
 
@@ -115,28 +112,28 @@ is the project's sign-off. Only `SIGNOFF PASS` from `signoff run signoff/nith_si
 
 ## Open items
 
-These are weak or not yet measured. Runs, section Open weaknesses, and run 21's record give each with the runs that
+These are weak or not yet measured. Runs, section Open weaknesses, and the run records give each with the runs that
 showed it.
 
-- The layout of the current RTL is not signed off. Run 23's sign-off failed on ten enable pins of the output
-  stage's `rdata_gate` copies at 340.6 ps of slew at SS (limit 320), all on the net of one OAI21x1 that the ECO's
-  slew sizing cannot raise; a buffer at that driver, in the hold ECO stage, is written but not tried or committed.
-- Idle power misses its limit in run 23: 17.6% of full load at SS against 15% (3.331 mW; release 1.2: 12.8%). The
-  clock network's idle power rose from 1.191 to 2.284 mW at SS against run 21; the tap buffer on every spoke is the
-  change in the free-running part of the tree, but the cause has not been analysed.
-- In runs 22 and 23 the port buffers of scan_out[2] to scan_out[7] stand 70 to 180 um from their ports, beside the
-  ends of their chains; the hold ECO stage now moves such a buffer when its port comes near the slew limit, but the
-  placement that leaves them there has not been changed.
+- Standard-cell power at SS in release 1.3 is above release 1.2's (idle 2.682 against 2.191 mW, full 18.474 against
+  17.173): the clock network's idle power is 1.658 mW against 1.191, from the tap buffer on every spoke and its
+  buffers, which the tree needs for clock slew at the copies of the root gate (runs 22 to 24), and the idle ratio,
+  14.5%, is close to its limit of 15%. The target below run 18's power, met by release 1.2, is missed.
+- In runs 22 to 24 the port buffers of scan_out[2] to scan_out[7] stand 70 to 180 um from their ports, beside the
+  ends of their chains; the hold ECO stage moves such a buffer when its port comes near the slew limit, but the
+  placement that leaves them there has not been changed. The stage's buffer for a logic-driven net over its slew
+  limit was tried only in a scratch session on run 23's database; run 24 had no such net.
+- `scripts/clock_report.tcl` stops on its second register pair, `detect.lanes[2].lane_unit.load_write`, which the
+  current netlist does not hold; the first pair and the insertion, spread and group figures above were printed
+  before it stopped (run 24's record).
 - Three mutants survive, with no test that the ports can show.
 - The scaled inverse saturates on badly conditioned Grams at high SNR (design review R15).
 - The SIC loop's symbol reaches the lanes exactly at the end of the 14-cycle window.
-- Planned clock targets missed after three recorded attempts (runs 19, 20 and 21 with its trials): 6,419 hold buffers
-  after global routing against 4,000 (best 4,376 with both stages' hold margins at 10 ps, trial D, not routed),
-  the spread from 5 to 95% (52.9 ps against 40; run 20: 42.4) and the lane-1 pair's shared levels (6 of 9
-  against 7). Each is a row of `signoff/pending`. The tree is balanced at SS, and its
-  groups part again at FF.
-- Clock slew at TT in release 1.2 is 54.7 ps (run 18: 38.0, limit 60), at the register `factor.a1_re[7]`; its cause
-  was not analysed, nor whether it shares the cause of run 22's slew at the copies of the root gate (above).
+- Planned clock targets missed after three recorded attempts (runs 19, 20 and 21 with its trials) and still missed
+  in run 24: hold buffers after global routing (5,422 against 4,000; best 4,376 with both stages' hold margins at
+  10 ps, trial D, not routed) and the lane-1 pair's shared levels (6 of 9 against 7). Each is a row of
+  `signoff/pending`. The tree is balanced at SS, and its groups part again at FF. The spread from 5 to 95%, missed
+  in runs 19 to 21, is 36.7 ps in run 24 (target 40).
 - The ECO's hold repair can leave an endpoint that its later slew sizing and routing move: in run 21 the hold ECO
   stage after the threshold-voltage swap mended three (one scan-in port link at -9.6 ps at SS).
 - The ECO repairs setup by sizing only, and runs on glibc's malloc; the router needs up to 44 GB.
