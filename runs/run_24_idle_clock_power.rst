@@ -252,7 +252,9 @@ clock levels and parts below ``clock_tap_lane_1_1`` (target 7). The script
 then stopped with ``clock_report: FAIL`` on its second pair, because
 ``detect.lanes[2].lane_unit.load_write`` is not an instance of the current
 netlist; the script was not changed. Hold buffers after global routing
-(``scripts/hold_buffers.tcl``): 5,422.
+(``scripts/hold_buffers.tcl``): 5,422. The pending row ``clock-plan:spread`` was
+removed, since the spread meets its target; the rows for hold buffers and
+the pair's levels carry this run's figures.
 
 Hand-off
 --------

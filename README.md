@@ -6,9 +6,9 @@ successive interference cancellation in four detection lanes, and sends the equa
 a second 256-bit stream. It is one flat ASAP7 block, `nith_sic`, at 983.04 MHz with eight SRAMs, and it carries a
 512-bit beamspace bus from its west edge to its east edge through two register stages.
 
-<img src="doc/images/nith_sic_layout.png" width="480" alt="nith_sic, run 21: units, SRAMs and M4 to M7">
+<img src="doc/images/nith_sic_layout.png" width="480" alt="nith_sic, run 24: units, SRAMs and M4 to M7">
 
-The picture is the final database of run 21 (M4 to M7 over the cell regions, coloured by unit). The specification
+The picture is the final database of run 24 (M4 to M7 over the cell regions, coloured by unit). The specification
 and its chapters Interface, Arithmetic, Design review and Integration are in `doc/`, and the run records in `runs/`.
 
 ## Results
